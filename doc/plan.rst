@@ -1,0 +1,721 @@
+Specification
+=============
+
+Kettledrum-SF is the back-invalidate snoop filter of a multi-logical-device
+CXL memory expander. It keeps an inclusive record of every HDM-DB line that a
+host caches, for up to 16 logical devices (LDs), and sends a back-invalidate
+snoop (BISnp) to the owning host when a line must leave the filter. It takes
+two lookups per cycle at 900 MHz on ASAP7. The filter is built from eight
+identical slices (``sf_slice``) around a common top (``sf_top``). The slices are
+hardened partitions on the switched supply VDD_SF, and the top is on VDD.
+
+Ports, words, registers, the order of results and the behaviour of each reset
+are defined in the Interface chapter. The protocol models and their results are
+in the Models chapter.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 14
+
+   * - level
+     - instances
+     - size
+     - supply
+   * - ``sf_top``
+     - one
+     - about 15,000 placed instances, ceiling 30,000 (estimate)
+     - VDD
+   * - ``sf_slice``
+     - ``u_slice0`` to ``u_slice7``, written out
+     - about 25,000 placed instances, ceiling 50,000, and eight SRAMs
+       (estimate)
+     - VDD_SF
+
+The filter holds about 215,000 placed instances (no tap, fill or decap) and 64
+SRAMs. Every SRAM, clock gate, synchronizer and clamp is instantiated through a
+wrapper: ``sf_sram`` (``fakeram_256x64`` with its own clock gate),
+``sf_clock_gate``, ``sf_sync``, ``sf_reset_sync`` and ``sf_clamp``. The sizing
+parameter ``TRACKER_DEPTH`` and every field position are in ``sf_pkg``.
+
+Function
+--------
+
+A memory request is looked up in exactly one slice, chosen by its address, and
+gets one result on the result stream that matches its request stream. A hit for
+the owning LD updates the entry. A miss that asks for a cached state takes a way
+of its set, evicting a victim when the set is full. The victim's line takes a
+tracker entry, and a BISnp is sent to its owning LD. Requests to a line whose
+BISnp is outstanding wait in the slice's replay queue until the host's BIRsp
+returns. Configuration packets travel in band on either request stream and are
+answered by the top. The outcome of every case at the ports is tabled in the
+Interface chapter.
+
+Before power-off the sweeper of each slice sends a BISnp for every valid entry,
+and after power-up it clears every set. A march test (BIST) of the eight SRAMs
+of every slice runs on command.
+
+Entries and sets
+----------------
+
+A line is named by a[42:6], so the filter covers 8 TiB of device memory. The
+filter tag is a[42:18]. The slice and the set are XOR folds of the line address
+with the tag, as given in the Interface chapter. Each field inverts on its own,
+consecutive lines go to consecutive slices, and the address of a BISnp is
+rebuilt from slice, set and tag.
+
+.. list-table:: Entry
+   :header-rows: 1
+   :widths: 20 10 40
+
+   * - field
+     - bits
+     - content
+   * - tag
+     - 24:0
+     - a[42:18]
+   * - host state
+     - 26:25
+     - I, S or A
+   * - owning LD
+     - 30:27
+     - LD-ID
+   * - recently used
+     - 31
+     - set on a lookup that hits or allocates
+
+A slice holds 512 sets of eight ways (4,096 entries), and the filter 32,768.
+Eight 32-bit entries make a 256-bit set, stored as four 64-bit words. Set bit 0
+selects the bank and set bits [8:1] the row. Way w lies in SRAM 4 x bank + w / 2
+(integer division), in the half given by w mod 2.
+
+=========== ===== =====
+SRAM        bank  ways
+=========== ===== =====
+0           0     0, 1
+1           0     2, 3
+2           0     4, 5
+3           0     6, 7
+4           1     0, 1
+5           1     2, 3
+6           1     4, 5
+7           1     6, 7
+=========== ===== =====
+
+A lookup reads the four SRAMs of its bank in one cycle. The macro has no write
+mask, so an update writes whole words, built from the set that the lookup read.
+
+The kit's simulation model of ``fakeram_256x64`` ORs a write into the old word.
+Every simulation, and sign-off, uses the project's own model instead. It
+replaces the word on a write, starts with unknown contents and drives an unknown
+output in any cycle without a read. Read data is therefore captured in the cycle
+after its read, and no stall may come between a read and its read-data register.
+
+Each SRAM's clock passes its own ``sf_clock_gate``, enabled by the chip enable
+and forced on by ``test_mode``. This is needed because the kit's Liberty charges
+1.345 pJ on every clock edge whether the macro is enabled or not, and an ungated
+macro would draw 2.55 mW at all times.
+
+Lookup pipeline
+---------------
+
+The request is on the input port in cycle 0. The table gives the clock edge of
+the register that ends each stage.
+
+==== ===== ===============================================================
+edge level stage
+==== ===== ===============================================================
+1    top   input port register
+2    top   ingress decode (configuration or request, LD enable, address
+           check, slice select) and spine wire into the slice's request queue
+3    slice slice input register, a replay ahead of a new request
+4    slice set hash, set interlock, SRAM address and enables
+5    slice SRAM access, with the tracker match and hold decision beside it
+6    slice read-data registers beside each bank
+7    slice way compare, hit way
+8    slice victim selection, quota, new entry, write-back started
+9    slice slice output register
+10   top   clamp, spine wire and result merge into the output port register
+==== ===== ===============================================================
+
+The result is valid on the output port in cycle 10. The limit is 12, and the
+two spare cycles are kept for a spine stage or a read-data stage if placement
+needs one.
+
+The request queue of each slice stands in the spine beside the slice. It has
+four entries and takes two writes and one read a cycle. A full queue stalls the
+request stream that addresses it.
+
+The set interlock stalls a lookup at edge 4 while an older lookup to the same
+set has not written back, or has not yet left for the replay queue. Accesses of
+the sweeper (drain and clear) take part in the interlock in both directions, so
+a lookup never writes back a set that the sweeper has since read, and the
+sweeper never reads a set with a lookup's write-back pending. There is no data
+bypass. A write-back wins its bank over a read, which then waits one cycle.
+
+Tracker, replay and order
+-------------------------
+
+The tracker holds ``TRACKER_DEPTH`` entries (36). An entry holds the victim's
+line, its owning LD and whether its BISnp has left. Its index is the entry field
+of the BITag, whose six bits allow up to 64 entries. When the tracker is full, a
+lookup that needs an entry stalls at edge 8 until a BIRsp frees one.
+
+The hold decision is made at edge 5, in one cycle, against three sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 18
+
+   * - source of a match
+     - new request
+     - replay
+   * - tracker entry whose BISnp is outstanding
+     - held
+     - held
+   * - request waiting in the replay queue (16 entries)
+     - held
+     - not matched
+   * - replayed request ahead of its write-back in the pipeline
+     - held
+     - not matched
+
+Held requests wait in the replay queue in arrival order. A held request
+releases the set interlock as it leaves for the queue. A BIRsp frees its
+tracker entry at once, and the requests for that line then replay in order,
+ahead of new requests, each with a replay flag. The flag waives only the queue
+and pipeline matches. A replay keeps its queue slot until it has passed the hold
+decision, and the next replay for the same line waits until then. If the line
+was evicted again in the meantime, the replay meets the new tracker entry, is
+held again and keeps its place in the queue.
+
+The slice takes a new request only while its free replay slots outnumber the
+requests between its input register and the hold decision. A held request
+therefore always finds a slot, and replays always reach the input register.
+
+A BIRsp is never refused while clk_core logic is out of reset. The cases in
+which it is dropped and counted are listed in the Interface chapter. After a
+clk_core reset no tracker entry is allocated for 1,024 cycles, which is longer
+than the host round trip, so a late BIRsp from before the reset finds its entry
+free and is dropped.
+
+A victim's BISnp leaves the top only after every earlier result of its slice
+has been accepted at a result port. Otherwise a BISnp could pass a waiting
+result that grants the same line, and the host would answer for a line it does
+not yet hold.
+
+Results for one line leave a stream in the order of their requests. Order
+between the two streams is free, even for one line. When both streams present
+a request to the same line in the same cycle, stream 0 is looked up first.
+Results for different lines leave in any order and are matched by CXL tag.
+
+An LD whose occupancy in the slice has reached its quota evicts one of its own
+lines in the set. If it holds none there, the normal victim is taken and its
+count passes the quota. An LD's enable controls allocation only. Lookups, holds
+and releases go on for every LD while the slices are on.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 50
+
+   * - unit
+     - module
+     - function
+   * - ingress
+     - ``sf_ingress`` (two)
+     - port registers, configuration decode, address check, slice select
+   * - distribution
+     - ``sf_dist``
+     - per-slice request queues in the spine, stream stall on a full queue
+   * - configuration
+     - ``sf_cfg``
+     - quota and enable registers, BIST command, occupancy gather, status
+       and counters
+   * - result merge
+     - ``sf_merge``
+     - eight slices, untracked answers and configuration results into two
+       result streams, round robin per stream
+   * - BISnp arbiter
+     - ``sf_bisnp_arb``
+     - eight slices into one BISnp stream, round robin, behind earlier results
+   * - BIRsp router
+     - ``sf_birsp_route``
+     - routes by BITag[8:6]
+   * - power sequencer
+     - ``sf_seq``
+     - clk_core side of the power handshake, drain, clamps, slice clock gates
+       and resets, clear, BIST, in-flight count
+   * - power-manager interface
+     - ``sf_pm_if``
+     - clk_pm handshake registers and synchronizers
+   * - clamps
+     - ``sf_clamp`` (one per slice)
+     - an AND or OR gate on VDD for every slice output
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 54
+
+   * - unit
+     - module
+     - function
+   * - set-hash input pipeline
+     - ``sf_hash``
+     - input register, set hash, set interlock, bank arbitration, replay entry
+   * - tag path
+     - ``sf_tag``
+     - eight ``sf_sram``, bank read, read-data registers, 8-way compare
+   * - victim selection
+     - ``sf_victim``
+     - invalid way first, then not recently used, occupancy counters and
+       quotas, write-back words
+   * - back-invalidate tracker
+     - ``sf_tracker``
+     - tracker entries, hold match, BISnp send, BIRsp release, replay queue
+   * - sweeper
+     - ``sf_sweep``
+     - drain before power-off, clear after power-up and after BIST
+   * - SRAM BIST
+     - ``sf_bist``
+     - march test of the eight SRAMs, a pass or fail for each
+   * - output
+     - ``sf_out``
+     - result and BISnp output registers and queues
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ========================================================
+clock        period   clocks
+============ ======== ========================================================
+clk_core     1.111 ns the top, and each slice through its own ``sf_clock_gate``
+                      in the top
+clk_pm       10 ns    ``sf_pm_if`` only, asynchronous to clk_core
+============ ======== ========================================================
+
+Clock uncertainty is 33 ps for setup and 8 ps for hold. The only crossing
+between the clocks is the power handshake, a level request and a level
+acknowledgement, each through ``sf_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 46
+
+   * - reset
+     - synchronized to
+     - effect
+   * - ``rst_core_n``
+     - clk_core (``sf_reset_sync``)
+     - clears the whole filter, and the sequencer starts from off
+   * - ``rst_pm_n``
+     - clk_pm, and clk_core through a second ``sf_reset_sync``
+     - resets ``sf_pm_if`` except the acknowledgement's synchronizer and
+       output register; the sequencer keeps its last request level until the
+       request has been sampled once after the release
+   * - slice ``rst_n``
+     - synchronous, from ``sf_seq``
+     - held while a slice is off and at the start of power-on
+
+The acknowledgement path is kept out of ``rst_pm_n`` because a reset value of 0
+with the request low would signal power-off complete in the middle of a drain.
+In scan shift the reset synchronizers are bypassed, so the reset inputs drive
+the flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 24
+
+   * - mode
+     - case analysis in sign-off
+     - clocks
+   * - func
+     - test_mode 0, scan_en 0, clamps open, slice clocks on
+     - clk_core 1.111 ns, clk_pm 10 ns
+   * - slices_off
+     - as func, clamps closed, slice clock gates off (top only)
+     - as func
+   * - shift
+     - test_mode 1, scan_en 1
+     - both 10 ns
+   * - bist
+     - as func, BIST owns the SRAM ports
+     - as func
+
+The flow's own SDC leaves ``test_mode``, ``scan_en`` and the clock-gate enables
+free. OpenSTA passes no clock edge through an ICG whose enable is held at 1, so
+setting them in the flow would leave the gated registers and the slice boundary
+untimed. Sign-off's modes set them.
+
+Power domains and sequencing
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 64
+
+   * - domain
+     - supply
+     - contents
+   * - top
+     - VDD
+     - ``sf_top`` with the clamps, the request queues, the slice clock gates,
+       the sequencer and ``sf_pm_if``
+   * - slices
+     - VDD_SF
+     - ``u_slice0`` to ``u_slice7`` with their SRAMs
+
+VSS is common. VDD_SF is switched at the board regulator, so the design has no
+switch cell. Both domains run at the same voltage, so there are no level
+shifters, and no state is retained while the slices are off. The UPF describes
+both domains and names the clamps as the isolation of every slice output. A
+closed clamp drives the value that its output holds in slice reset, so opening
+the clamps after the reset changes nothing at the top.
+
+=========== ===== ====== ===================================================
+state       VDD   VDD_SF requests answered by
+=========== ===== ====== ===================================================
+on          on    on     the slices
+slices off  on    off    the top (``UNTRACKED``)
+off         off   off    none
+=========== ===== ====== ===================================================
+
+The sequencer finishes a running sequence (power-on, clear, BIST, power-off)
+before it acts on a new level of the request. Its steps are as follows.
+
+Power-off, when the request falls with the slices on:
+
+#. Allocation stops and every sweeper starts (``sweep_start``). Traffic goes
+   on.
+#. Every slice reports ``sweep_done``, with its tracker and replay queue empty.
+#. Both request ports are held not ready until the in-flight count (requests
+   sent to the slices less their results accepted at the result ports) is zero.
+#. New requests go to the top's untracked answer, the clamps close, the slice
+   clock gates stop and the slice reset is asserted.
+#. The request ports reopen and the acknowledgement falls.
+
+Power-on, when the request rises with the slices off:
+
+#. The slice clock gates open with the slice reset held for at least 16
+   cycles.
+#. The slice reset is released, and the clamps open once the slice outputs
+   hold their reset values.
+#. Every slice clears its sets (``clear_start``, 256 cycles).
+#. Both request ports are held not ready until every untracked answer has been
+   accepted at a result port.
+#. Requests return to the slices and the acknowledgement rises.
+
+BIST, on a configuration write with the slices steadily on, every LD disabled
+and zero occupancy:
+
+#. Both request ports are held not ready until the in-flight count is zero.
+#. Occupancy and every tracker are checked again (``occupancy_nonzero``,
+   ``idle``). If either is not clear, BIST is refused and the ports reopen.
+#. Requests go to the top's untracked answer and the ports reopen.
+#. The march runs in every slice, and then the clear.
+#. Both request ports are held not ready until every untracked answer has been
+   accepted, and requests return to the slices.
+
+The hold in the last step of power-on and of BIST keeps a waiting untracked
+answer from being overtaken by a slice result for the same line. The hold in
+the first step of BIST keeps a request already inside a slice from writing an
+entry that the march then destroys.
+
+The acknowledgement follows within these bounds, with ``s2m_bisnp_ready`` and
+both ``mc_res*_ready`` held high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72
+
+   * - sequence
+     - bound from the request edge to the acknowledgement edge
+   * - power-on
+     - 512 clk_core cycles and 4 clk_pm cycles, and no earlier than 1,024
+       clk_core cycles after a clk_core reset ends
+   * - power-off
+     - ceil(V / 36) x (H + 10) + 2,048 clk_core cycles and 4 clk_pm cycles,
+       where V is the largest count of valid entries in one slice when the
+       request falls and H is the host's longest BIRsp delay in cycles
+
+The power-off bound takes the sweeper to win its bank at least every second
+cycle against lookups. A full slice (V = 4,096) with H = 400 gives 48,788
+cycles, about 54 us.
+
+Floorplan
+---------
+
+Coordinates are in um from the lower-left corner of the die. Slices sit in two
+mirrored rows of four on either side of a horizontal spine that holds the top
+logic. The slice abstract has its pin edge at the bottom, so the upper row is
+placed R0 and the lower row MX, and every pin edge faces the spine.
+
+============= ====== ============== ===============
+region        orient x (um)         y (um)
+============= ====== ============== ===============
+die                  0 to 470       0 to 395
+lower row     MX     7 to 463       4.5 to 172.5
+spine                0 to 470       172.5 to 222.5
+upper row     R0     7 to 463       222.5 to 390.5
+============= ====== ============== ===============
+
+============= ========================= =============
+instance      row                       x (um)
+============= ========================= =============
+``u_slice0``  upper                     7 to 112
+``u_slice1``  upper                     124 to 229
+``u_slice2``  upper                     241 to 346
+``u_slice3``  upper                     358 to 463
+``u_slice4``  lower                     7 to 112
+``u_slice5``  lower                     124 to 229
+``u_slice6``  lower                     241 to 346
+``u_slice7``  lower                     358 to 463
+============= ========================= =============
+
+Request, BISnp, BIRsp, power-manager, clock, reset and test pins are on the west
+end of the spine, and result pins on the east end beside the merge. The BISnp
+arbiter and the ingress stand at the west end. Each slice's clamps, clock gate
+and request queue stand in the spine at its pin edge.
+
+Inside a slice, a 12 x 12 um corner at the west end of the pin edge carries a
+placement blockage and M1 to M4 routing blockages for the rail's ESD power
+clamp. No pin is placed along it. The SRAMs stand in the 86 um away from the
+pin edge as two banks of 2 x 2 macros, bank 0 to the west. The two columns of a
+bank face a channel of about 14 um that holds the bank's address, write-data
+and read-data registers. The west column of each bank is placed MY, so that
+every macro's pins (all on one edge, M4) face the channel. The input pipeline,
+tracker, compare, victim selection and output registers fill the 82 um next to
+the pin edge. The floorplan script refines these positions from the first
+placement's data flow.
+
+============ ============================== ===========================
+level        signal layers                  supply
+============ ============================== ===========================
+slice        M1 to M6                       M7 straps, VDD_SF and VSS
+top          M1 to M7                       M8 and M9, VDD region over
+                                            the spine and VDD_SF region
+                                            over the slices, VSS common
+============ ============================== ===========================
+
+The slice feeds its cells from its M7 straps over its whole area, and the top's
+M8 and M9 grid lands on those straps. Power bumps at a 50 um pitch feed VDD over
+the spine and VDD_SF over the slices. They are the sources of the IR analysis.
+Their positions are given in the integration notes.
+
+Clocking
+--------
+
+``clk_core`` enters at the west end of the spine. The top's tree runs along the
+spine and feeds the top's registers and the eight slice clock gates. Each slice
+builds its own tree from its clock pin, and the clock pins of its SRAMs are
+joined to the register tree rather than a separate macro tree, because an early
+SRAM clock would need many hold buffers on the macro inputs. The top's leaves
+near each slice are balanced against the routed slice's insertion delay, taken
+from its Liberty view, and flat timing across both levels checks the result.
+``clk_pm`` has a small tree of its own in ``sf_pm_if`` at the west end. In shift
+both clock ports carry the 100 MHz shift clock, ``test_mode`` forces every clock
+gate on, and ``scan_en`` is buffered as a tree.
+
+Sizes and margins
+-----------------
+
+Figures here are derived from the plan and the kit's views. Cell counts,
+utilization, timing, power and IR drop as built are recorded in runs/ (the run
+table).
+
+Slice area
+~~~~~~~~~~
+
+=========================== ============= ==================================
+item                        figure        basis
+=========================== ============= ==================================
+SRAMs                       5,618 um2     8 x 16.72 x 42 um (kit LEF)
+cells after routing         3,700 um2     estimate, scan and hold buffers
+                                          included
+core at 53% utilization     17,580 um2    (5,618 + 3,700) / 0.53
+outline at 1.6:1            105 x 168 um  17,640 um2, 52.8% utilized
+ESD corner                  144 um2       12 x 12 um, no cells
+=========================== ============= ==================================
+
+Utilization counts macros and cells against the core. The outline is set at RTL
+freeze from the routed figures at 53%.
+
+Die, spine and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ============ ==========================================
+item                      figure       basis
+========================= ============ ==========================================
+channels between slices   12 um        the specification's maximum, no pins on
+                                       the side edges
+die width                 470 um       4 x 105 + 3 x 12 = 456, and 7 um each end
+spine depth               50 um        one row of bumps, and the bus tracks below
+die height                395 um       2 x 168 + 50 = 386, and 4.5 um each edge
+spine tracks              about 1,800  M4 (50 / 0.048) and M6 (50 / 0.064)
+bus wires at a cut        about 750    estimate, at the middle of the spine
+========================= ============ ==========================================
+
+Across the middle of the spine run both request buses to the queues (about
+120), the quota and enable buses (224), the BISnp buses of four slices (about
+180), the result buses of four slices (about 120), the occupancy gather and
+the BIRsp bus. The 1,000 tracks taken for bus wiring are 55% of M4 and M6,
+which leaves room for the top's cells below them.
+
+Pins and clamps
+~~~~~~~~~~~~~~~
+
+================================ ======= =====================================
+item                             figure  basis
+================================ ======= =====================================
+slice inputs                     314     slice port list, clock and reset
+                                         included
+slice outputs                    105     slice port list
+slice pin sites                  968     93 um of pin edge, M3 and M5 at four
+                                         tracks (0.192 um), 43% used
+clamps                           840     8 x 105 slice outputs
+top pins, west end               408     requests, BISnp, BIRsp, power manager,
+                                         clocks, resets, test
+top pins, east end               132     both result streams
+top pin sites, west end          910     50 um on M4 and M6 at two tracks, 45%
+                                         used
+================================ ======= =====================================
+
+Latency
+~~~~~~~
+
+The pipeline has registers at edges 1 to 10, so an unloaded lookup gives its
+result in cycle 10, two cycles under the limit of 12. Configuration results and
+untracked answers are answered by the top and are faster.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+The host answers 400 cycles after a BISnp leaves the port, and the filter's
+own BISnp and BIRsp path adds about 10 cycles, so an entry lives about 410
+cycles. The eviction rate of a slice in the storm is TRACKER_DEPTH / 410.
+
+=============== ================ ==================================
+depth           rate per 1,000   longest entry life that meets 80
+=============== ================ ==================================
+32              78               400 cycles
+34              83               425 cycles
+36 (planned)    88               450 cycles
+=============== ================ ==================================
+
+The target is 80 evictions per 1,000 cycles per slice. 36 entries give 88 and
+tolerate an entry life 40 cycles longer than planned. The depth stays within
+the accepted 16 to 48.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% on each supply at 1.25 times the power of the eviction-storm
+run. Static drop scales with current, so at the storm's own power the limit is
+3% / 1.25 = 2.4%. The drops of the two levels add, and the share is:
+
+============ ========= ====================== =================================
+level        share     at 0.7 V nominal       reason
+============ ========= ====================== =================================
+slice        0.6%      4.2 mV                 M7 straps over the whole slice,
+                                              short path to the cells
+top          1.8%      12.6 mV                M8 and M9 grid from the bumps
+                                              down to the slice straps
+total        2.4%      16.8 mV                3% at 1.25 times the storm power
+============ ========= ====================== =================================
+
+SRAM power
+~~~~~~~~~~
+
+The requirements take each SRAM at 2.0 mW when accessed every cycle. Sign-off
+takes the kit's 2.69 pJ per clocked cycle, 2.42 mW at 900 MHz, and the kit's
+0.129 mW of leakage. Since the kit's figure is above the requirements' figure,
+no macro power is added in sign-off. These figures rest on the kit's typical-only
+SRAM view and are estimates.
+
+==================================== ============ ==============================
+case                                 per slice    basis
+==================================== ============ ==============================
+storm, accesses per cycle            0.70 at most 0.088 lookups per cycle, four
+                                                  reads and up to four writes
+                                                  each
+storm, dynamic (sign-off basis)      1.7 mW       0.70 x 2.42 mW, estimate
+storm, dynamic (requirements basis)  1.4 mW       0.70 x 2.0 mW, estimate
+leakage                              1.03 mW      8 x 0.129 mW, estimate
+clear or BIST, every SRAM each cycle 20.4 mW      8 x 2.55 mW, estimate
+==================================== ============ ==============================
+
+In the storm the tracker limits each slice to 36 / 410 lookups per cycle, so the
+SRAMs are far from busy. The clear and the march access every SRAM each cycle
+and draw more than the storm, for 256 cycles and for the length of the march.
+
+SLVT share
+~~~~~~~~~~
+
+At most 32% of the instances of each level may be SLVT cells, and so at most
+32% of the whole.
+
+=============== ============== ================
+level           instances      SLVT at most
+=============== ============== ================
+slice           25,000         8,000 (estimate)
+top             15,000         4,800 (estimate)
+filter          215,000        68,800 (estimate)
+=============== ============== ================
+
+Port budgets
+~~~~~~~~~~~~
+
+Every top port is registered next to its pins. The time left inside is the
+period less the uncertainty (33 ps) and the external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14
+
+   * - ports
+     - clock
+     - external
+     - inside
+   * - ``m2s_req*_valid``, ``m2s_req*_data``
+     - clk_core
+     - 445 ps
+     - 633 ps
+   * - ``m2s_req*_ready``
+     - clk_core
+     - 555 ps
+     - 523 ps
+   * - ``mc_res*_valid``, ``mc_res*_data``, ``mc_res*_ready``
+     - clk_core
+     - 555 ps
+     - 523 ps
+   * - ``s2m_bisnp_*``, ``m2s_birsp_*``
+     - clk_core
+     - 500 ps
+     - 578 ps
+   * - ``pm_slice_on_req``, ``pm_slice_on_ack``
+     - clk_pm
+     - 5 ns
+     - 4.97 ns
+
+The slice boundary is budgeted for the slice's own run as below. Slice outputs
+leave registers at the pin edge and cross up to 420 um of spine to the merge, so
+most of their cycle is given to the top. The routed slice's Liberty view
+replaces these budgets at the top, and flat timing checks the joined paths.
+
+=============== ================ ===========
+slice ports     external delay   inside
+=============== ================ ===========
+inputs          555 ps           523 ps
+outputs         778 ps           300 ps
+=============== ================ ===========
+
+The SRAM's arcs come from its typical view at every corner: 218 ps from clock to
+read data, and 50 ps of setup and of hold on its inputs. Slack on those paths is
+an estimate.
