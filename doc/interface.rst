@@ -127,7 +127,7 @@ bits         field
 ============ ========================================================
 
 A BIRsp is dropped, and counted in ``STRAY_COUNT``, when BITag[11:9] is not
-zero, when its entry field is at or above ``TRACKER_DEPTH`` (36), when the
+zero, when its entry field is at or above ``TRACKER_DEPTH`` (48), when the
 entry is free or has not yet sent its BISnp, when its LD-ID differs from the
 entry's, or when the slices are off.
 
@@ -234,6 +234,26 @@ sweep and a lookup to one set                  the set interlock orders them; a 
                                                follows the sweep's read of its set sees the
                                                swept set
 ============================================== ===========================================
+
+Host obligations
+----------------
+
+The filter relies on the following behaviour of the host and the memory
+controller. The protocol models assume it, and the testbench keeps to it.
+
+* A request for state I is the host's only request in flight for that line.
+  The filter cannot order the two streams, so an I request that crosses a
+  cached request for the same line on the other stream could leave the line
+  cached and untracked.
+* A result accepted at an ``mc_res`` port reaches the host before any BISnp
+  that leaves ``s2m_bisnp`` later.
+* Every BISnp is answered by exactly one BIRsp with the same BITag and LD-ID.
+
+A BISnp counts as outstanding from the cycle its tracker entry is allocated
+until its BIRsp is taken, including the cycles in which it waits behind
+earlier results of its slice. The earlier results that it waits for are those
+already in the slice's result queue when the victim is chosen; the evicting
+lookup's own result is not among them.
 
 Resets
 ------
