@@ -1,0 +1,10 @@
+# four-state simulation: run_fourstate BENCH LOG FILES
+# kit cell models are read from the platform at run time, never copied
+
+SIM ?= poppy
+FOURSTATE_THREADS ?= 2
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES = $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+run_fourstate = $(SIM) sim --threads $(FOURSTATE_THREADS) --seed 1 --top $(1) $(3) \
+  $(foreach model,$(CELL_MODEL_FILES),-v $(model)) > $(2) 2>&1
