@@ -94,7 +94,7 @@ UNTRACKED   1     answered by the top while the slices are off, during BIST, or
                   before the power-on sequence has finished; the host must not cache
 DENIED      2     a miss that needed an allocation while allocation was stopped
                   (LD disabled or power-off sweep running); the host must not cache
-ERR_ADDR    3     a[51:43] not zero
+ERR_ADDR    3     a[51:43] not zero; given in every state, the slices off too
 ERR_OWNER   4     the line is tracked for another LD; the entry is unchanged
 CFG_ACK     5     configuration write done
 CFG_DATA    6     configuration read, data in bits 63:32
@@ -191,6 +191,26 @@ address     name            type reset      description
 0x16        ERROR_COUNT     r    0          ERR_ADDR and ERR_OWNER results, 16 bits, saturating
 0x20-0x2F   OCCUPANCY[ld]   r    0          lines held by the LD, summed over the slices
 =========== =============== ==== ========== =================================================
+
+The BIST register reads running (1) from an accepted start until the clear
+that follows the march has finished, then done with passed if no SRAM failed
+(0x6) or done alone (0x2). A start refused at the second check reads done and
+refused (0xA). The value stays until the next start. Writing 0 is acknowledged
+and does nothing.
+
+The sequencer state in STATUS bits 7:4 is one of:
+
+===== ============================ ===== ============================
+value state                        value state
+===== ============================ ===== ============================
+0     off                          7     drain (ports held)
+1     clock start, reset held      8     close clamps
+2     reset release                9     stop clock, reset
+3     clear                        10    BIST drain (ports held)
+4     wait for untracked answers   11    BIST second check
+5     on                           12    BIST march
+6     power-off sweep              13    clear after BIST
+===== ============================ ===== ============================
 
 A write to a read-only or unused address, a read of an unused address, and a
 write to LD_ENABLE or BIST while the slices are not steadily on and cleared get

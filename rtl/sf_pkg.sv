@@ -1,7 +1,7 @@
 package sf_pkg;
 
   // sizes
-  localparam int TRACKER_DEPTH = 36;
+  localparam int TRACKER_DEPTH = 48;
   localparam int REPLAY_DEPTH = 16;
   localparam int LD_COUNT = 16;
   localparam int SLICE_COUNT = 8;
@@ -137,5 +137,33 @@ package sf_pkg;
   function automatic logic [SET_W-1:0] line_set(input logic [LINE_W-1:0] line);
     return line[11:3] ^ fold9(line_tag(line));
   endfunction
+
+  // configuration packet as passed from ingress, request word bits 65:0
+  localparam int CFG_PACKET_W = REQ_CFG_DATA_LSB + 32;
+
+  // slice pipeline word: {LD enabled on entry, stream, ld, meta, cxl tag, filter tag, set}
+  localparam int SOP_SET_LSB = 0;
+  localparam int SOP_TAG_LSB = 9;
+  localparam int SOP_CXL_LSB = 34;
+  localparam int SOP_META_LSB = 50;
+  localparam int SOP_LD_LSB = 52;
+  localparam int SOP_STREAM_BIT = 56;
+  localparam int SOP_ENABLE_BIT = 57;
+  localparam int SOP_W = 58;
+
+  // set and filter tag name a line within its slice
+  localparam int SOP_KEY_W = 34;
+
+  // set entry: {recently used, ld, host state, filter tag}
+  localparam int ENT_TAG_LSB = 0;
+  localparam int ENT_STATE_LSB = 25;
+  localparam int ENT_LD_LSB = 27;
+  localparam int ENT_RU_BIT = 31;
+  localparam int ENT_W = 32;
+  localparam int SET_DATA_W = 256;
+
+  // slice queues
+  localparam int REPLAY_INDEX_W = 4;
+  localparam int RESULT_SLOTS = 8;
 
 endpackage
