@@ -72,6 +72,14 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# static test controls
+# test_mode and scan_en are held by case analysis in every sign-off mode. The flow's own runs
+# leave them free, so that registers behind clock gates stay timed (design review, R15), and cut
+# only the paths that start at these two pins, which no sign-off mode times.
+if {![info exists signoff_mode]} {
+  set_false_path -from [get_ports {test_mode scan_en}]
+}
+
 # asynchronous resets
 # Both resets are asserted asynchronously and released through reset synchronizers (or, in
 # test mode, their bypass), so they get a bound of one core cycle and no hold or removal check.

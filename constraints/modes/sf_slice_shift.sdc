@@ -1,3 +1,5 @@
+set signoff_mode shift
+
 # shift clock, 100 MHz
 set core_period 10000
 

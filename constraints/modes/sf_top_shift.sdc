@@ -1,3 +1,5 @@
+set signoff_mode shift
+
 # shift clocks, both 100 MHz
 set core_period 10000
 set pm_period 10000

@@ -1,3 +1,5 @@
+set signoff_mode slices_off
+
 # functional mode, scan off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

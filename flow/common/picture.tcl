@@ -1,0 +1,12 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# cells, macros and pins, without the rows and the grid that would hide them
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.12 {*}$options $::env(IMAGE)

@@ -1,0 +1,61 @@
+set_thread_count $::env(THREADS)
+source flow/common/load.tcl
+read_db $::env(RESULTS)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/top/place.tcl
+
+set start [clock seconds]
+global_placement -timing_driven -virtual_cts -density $place_density
+puts "global placement: [expr {[clock seconds] - $start}] s"
+write_db $::env(RESULTS)/3_1_global_place.odb
+
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+set start [clock seconds]
+detailed_placement
+improve_placement
+check_placement -verbose
+puts "detailed placement: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -placement
+source flow/common/report.tcl
+report_checks -path_delay max -group_path_count 200 -unique_paths_to_endpoint -format end \
+  -digits 1 > $reports/place_setup_paths_by_end.rpt
+
+# test_mode is static in every mode, but the flow leaves it free, so its paths are also
+# reported apart from all others.
+set other_starts [concat [all_registers -clock_pins] \
+  [lmap port [all_inputs] {expr {[get_name $port] eq "test_mode" ? [continue] : $port}}]]
+report_checks -path_delay max -from $other_starts -group_path_count 10 -digits 1 \
+  > $reports/place_setup_without_test_mode.rpt
+report_checks -path_delay max -from [get_ports test_mode] -group_path_count 10 -format end -digits 1 \
+  > $reports/place_setup_test_mode.rpt
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v
+
+# congestion from a trial global route, kept out of the database
+set start [clock seconds]
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+puts "trial global route: [expr {[clock seconds] - $start}] s"
+
+# early static drop on VDD, fed at the spine's bumps, with the libraries' default activity
+set bumps [open $::env(RESULTS)/bumps.tsv]
+set sources [open $::env(RESULTS)/vdd_sources.vsrc w]
+gets $bumps
+while {[gets $bumps line] >= 0} {
+  lassign [split $line \t] net x y
+  if {$net eq "VDD"} {
+    puts $sources "$x, $y, 16, 0.63"
+  }
+}
+close $bumps
+close $sources
+report_power > $reports/place_power.rpt
+analyze_power_grid -net VDD -vsrc $::env(RESULTS)/vdd_sources.vsrc
