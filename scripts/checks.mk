@@ -1,4 +1,4 @@
-.PHONY: check-clamps check-vt check-util fourstate-rtl
+.PHONY: check-clamps check-vt check-util fourstate-rtl bist-stuck
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -33,3 +33,7 @@ fourstate-rtl:
 	  || (tail -20 $(FOURSTATE)/rtl.log; exit 1)
 	@grep '^fourstate: ' $(FOURSTATE)/rtl.log
 	@grep -q '^fourstate: .*, 0 unknown$$' $(FOURSTATE)/rtl.log
+
+# BIST reports exactly the SRAM with a stuck cell (design review, R2)
+bist-stuck:
+	sh tools/bist_stuck.sh

@@ -831,6 +831,23 @@ module sf_top_tb;
     release_snoops();
     drain();
 
+    // the same on one stream, where the new request must stay behind the held ones
+    fill_set(3, 78, owners, 8350, lines);
+    settle();
+    host_hold = 1'b1;
+    expect_code(0, 0, META_S, line_at(3, 78, 8450), RES_GRANT);
+    settle();
+    tick(30);
+    for (int index = 0; index < 3; index++) void'(push(0, memory_word(0, index == 1 ? META_I : META_S, lines[0])));
+    tick(60);
+    release_snoops();
+    void'(push(0, memory_word(0, META_A, lines[0])));
+    void'(push(0, memory_word(0, META_I, lines[0])));
+    tick(100);
+    host_hold = 1'b0;
+    release_snoops();
+    drain();
+
     // one line on both streams in one cycle, stream 0 first, its result held back
     note("one line on both streams in one cycle");
     extra = line_at(6, 90, 8500);
