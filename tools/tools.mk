@@ -22,3 +22,6 @@ check_sdc_log = ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1) || (echo "
 
 # equivalence of a netlist with the RTL: run_equiv NETLIST FOLDER
 run_equiv = tools/equiv.sh $(1) $(2)
+
+# the synthesis summary line of a log: synth_summary LOG
+synth_summary = grep -h 'FLOW-040' $(1)
