@@ -2,10 +2,10 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
--include model/model.mk
--include flow/top.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-picture ci-flow eqcheck-slice FORCE
+.DEFAULT_GOAL := ci
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-picture ci-flow equiv-slice FORCE
 .DELETE_ON_ERROR:
 
 # kit
@@ -68,7 +68,7 @@ $(1): export PNR_DONT_USE := $(PNR_DONT_USE)
 $(1): export EQUIV_RESET := rst_n:0
 endef
 $(eval $(call slice_env,$(SLICE)/%))
-$(eval $(call slice_env,ci-flow eqcheck-slice))
+$(eval $(call slice_env,ci-flow equiv-slice))
 
 slice-synth: $(SLICE)/synth/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -87,7 +87,7 @@ $(SLICE)/synth/synth.v: $(SLICE)/synth.stamp
 	@mkdir -p $(@D) $(SLICE)/logs
 	$(call snapshot_rtl,$(SLICE_RTL),$(@D)/rtl)
 	RTL_FILES="$$(cat $(@D)/rtl/files)" $(call run_synth,$(SLICE)/logs/1_synth.log)
-	@grep -h 'FLOW-040' $(SLICE)/logs/1_synth.log
+	@$(call synth_summary,$(SLICE)/logs/1_synth.log)
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth/synth.v FORCE
 	$(call stamp,$(SLICE)/synth/synth.v $(SLICE_SDC) $(COMMON_TCL) $(SLICE_TCL),$(VTS) $(PNR_DONT_USE))
@@ -136,7 +136,20 @@ ci-flow: $(SLICE)/3_1_global_place.odb
 	python3 flow/check_targets.py --def $(SLICE)/3_1_global_place.def --settings flow/slice --global-placement \
 	  --lef $(SC_LEFS) $(SRAM_LEF)
 
-eqcheck-slice: $(SLICE)/3_place.odb
+equiv-slice: $(SLICE)/3_place.odb
 	$(call run_equiv,$(SLICE)/3_place.v,$(SLICE)/equiv_place)
 
 FORCE:
+
+# the other levels and the project's own checks
+include flow/top.mk
+-include flow/backend.mk
+include model/model.mk
+include scripts/checks.mk
+
+# continuous integration: sign-off function checks, the slice flow through
+# global placement with equivalence and target checks, and the early checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+

@@ -43,7 +43,7 @@ $(TOP)/synth/synth.v: export SDC_READ_DIR := /opt/signoff
 $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(@D) $(TOP)/logs
 	DONT_USE='$(filter-out DFFASRHQNx1%,$(DONT_USE))' $(call run_synth,$(TOP)/logs/1_synth.log)
-	@grep -h 'FLOW-040' $(TOP)/logs/1_synth.log
+	@$(call synth_summary,$(TOP)/logs/1_synth.log)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v $$(SLICE_LEF) FORCE
 	$(call stamp,$(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_SDC) $(TOP_TCL),$(VTS) $(PNR_DONT_USE))

@@ -1,0 +1,40 @@
+#!/bin/bash
+# runs each CI step, keeps going after a failure, and prints one closing line
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+  grep -h '^SIGNOFF \|^FIGURE \|^ci-check' "$log" | sed 's/^/   /' || true
+}
+
+step lock signoff lock
+step slice-function signoff run signoff/sf_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench} --out build/ci/signoff_slice
+step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench} --out build/ci/signoff_top
+step slice-flow make ci-flow
+step slice-equiv make equiv-slice
+step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_place_gp.def --out build/ci/early_slice
+step top-synth make top-synth
+step top-early signoff run signoff/sf_top.toml --early build/sf_top/synth/synth.v --out build/ci/early_top
+
+echo "ci steps failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
