@@ -21,6 +21,7 @@ corner_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SS_LIBS := $(call corner_libs,SS)
 FF_LIBS := $(call corner_libs,FF)
+TT_LIBS := $(call corner_libs,TT)
 SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
@@ -73,7 +74,7 @@ $(eval $(call slice_env,ci-flow equiv-slice))
 slice-synth: $(SLICE)/synth/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb $(SLICE)/place.png
-slice-abstract: $(SLICE)/abstract/sf_slice.lef $(SLICE)/abstract/sf_slice_ss.lib $(SLICE)/abstract/sf_slice_ff.lib
+slice-abstract: $(SLICE)/abstract/sf_slice.lef $(SLICE)/abstract/sf_slice_ss.lib $(SLICE)/abstract/sf_slice_tt.lib $(SLICE)/abstract/sf_slice_ff.lib
 slice-picture: $(SLICE)/place.png
 
 $(SLICE)/synth.stamp: FORCE
@@ -121,6 +122,11 @@ $(SLICE)/abstract.stamp: $(SLICE)/3_place.odb FORCE
 $(SLICE)/abstract/sf_slice_ss.lib $(SLICE)/abstract/sf_slice.lef &: export CORNER := ss
 $(SLICE)/abstract/sf_slice_ss.lib $(SLICE)/abstract/sf_slice.lef &: $(SLICE)/abstract.stamp
 	$(call run_pnr,flow/common/abstract.tcl,$(SLICE)/logs/4_abstract_ss.log)
+
+$(SLICE)/abstract/sf_slice_tt.lib: export CORNER := tt
+$(SLICE)/abstract/sf_slice_tt.lib: export LIB_FILES := $(TT_LIBS)
+$(SLICE)/abstract/sf_slice_tt.lib: $(SLICE)/abstract.stamp
+	$(call run_pnr,flow/common/abstract.tcl,$(SLICE)/logs/4_abstract_tt.log)
 
 $(SLICE)/abstract/sf_slice_ff.lib: export CORNER := ff
 $(SLICE)/abstract/sf_slice_ff.lib: export LIB_FILES := $(FF_LIBS)

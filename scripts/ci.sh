@@ -31,8 +31,8 @@ step slice-function signoff run signoff/sf_slice.toml --only ${CI_SLICE_CHECKS:-
 step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench} --out build/ci/signoff_top
 step slice-flow make ci-flow
 step slice-equiv make equiv-slice
-step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_place_gp.def --out build/ci/early_slice
-step top-synth make top-synth
+step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_global_place.def --out build/ci/early_slice
+step top-synth make slice-abstract top-synth
 step top-early signoff run signoff/sf_top.toml --early build/sf_top/synth/synth.v --out build/ci/early_top
 
 echo "ci steps failed:${failures:- none}"
