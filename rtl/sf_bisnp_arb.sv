@@ -8,7 +8,10 @@ module sf_bisnp_arb
   input  logic [SLICE_COUNT-1:0] slice_valid,
   input  logic [SLICE_COUNT-1:0][SBISNP_W-1:0] slice_data,
   output logic [SLICE_COUNT-1:0] slice_ready,
-  input  logic [SLICE_COUNT-1:0] slice_pending,
+
+  // slice results by stream: entering the top, and accepted at a result port a cycle ago
+  input  logic [1:0][SLICE_COUNT-1:0] results_entered,
+  input  logic [1:0][SLICE_COUNT-1:0] results_left,
 
   // S2M BISnp port
   output logic port_valid,
@@ -52,7 +55,41 @@ module sf_bisnp_arb
   logic [SET_W-1:0] out_set_address;
   logic [2:0] out_low_address;
 
-  // a slice with a result not yet accepted at a result port waits
+  // A slice offers a BISnp only after its earlier results have entered the
+  // top, so the BISnp waits for the results counted in the top when it first
+  // appears, and later results do not hold it back. One slice's results on
+  // one stream are accepted in order, so each acceptance counts one off.
+  localparam int COUNT_W = 3;
+
+  logic [SLICE_COUNT-1:0][1:0][COUNT_W-1:0] in_top;
+  logic [SLICE_COUNT-1:0][1:0][COUNT_W-1:0] ahead;
+  logic [SLICE_COUNT-1:0] waiting;
+  logic [SLICE_COUNT-1:0] slice_pending;
+
+  for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[slice] <= 1'b0;
+        in_top[slice] <= '0;
+        ahead[slice] <= '0;
+      end else begin
+        waiting[slice] <= slice_valid[slice] & ~take[slice];
+        for (int stream = 0; stream < 2; stream++) begin
+          in_top[slice][stream] <= in_top[slice][stream] + COUNT_W'(results_entered[stream][slice])
+                                                       - COUNT_W'(results_left[stream][slice]);
+          if (!waiting[slice]) begin
+            ahead[slice][stream] <= in_top[slice][stream] - COUNT_W'(results_left[stream][slice]);
+          end else if (ahead[slice][stream] != '0) begin
+            ahead[slice][stream] <= ahead[slice][stream] - COUNT_W'(results_left[stream][slice]);
+          end
+        end
+      end
+    end
+
+    // a BISnp seen for the first time waits for every result in the top
+    assign slice_pending[slice] = waiting[slice] ? (ahead[slice] != '0) : (in_top[slice] != '0);
+  end
+
   assign eligible = slice_valid & ~slice_pending;
   assign can_take = ~stage_valid | ~skid_valid;
   assign slice_ready = grant & ~slice_pending & {SLICE_COUNT{can_take}};
@@ -60,7 +97,7 @@ module sf_bisnp_arb
 
   assign candidates = eligible & ~take;
 
-  // no BISnp leaves a slice ahead of that slice's held results
+  // no BISnp leaves a slice ahead of that slice's earlier results
   a_order: assert property (@(posedge clk) disable iff (!rst_n) (take & slice_pending) == '0);
 
   sf_rr_arbiter #(

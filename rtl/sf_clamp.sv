@@ -1,7 +1,9 @@
 module sf_clamp
   import sf_pkg::*;
 (
-  input  logic enable,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable_next,
   input  logic test_mode,
 
   // slice side, VDD_SF
@@ -39,9 +41,20 @@ module sf_clamp
 
   localparam int WIDTH = 4 + 1 + 1 + SRES_W + 1 + SBISNP_W + 1 + 1 + 1 + 1 + SRAM_COUNT + 1 + QUOTA_W + 1;
 
+  logic enable;
   logic open;
   logic [WIDTH-1:0] slice_side;
   logic [WIDTH-1:0] top_side;
+
+  // Each clamp holds its own copy of the sequencer's enable, so that one
+  // register beside the slice drives its gates instead of one spanning the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= enable_next;
+    end
+  end
 
   // test mode opens the clamp so that scan reaches the slice
   OR2x2_ASAP7_75t_R u_open (

@@ -39,9 +39,8 @@ module sf_hash
   output logic busy
 );
 
-  logic active;
-
   logic [1:0] input_count;
+  logic [1:0] input_count_next;
   logic [SOP_W-1:0] input_op [2];
   logic [SOP_W-1:0] arriving_op;
   logic [TAG_W-1:0] arriving_tag;
@@ -64,15 +63,7 @@ module sf_hash
   logic [$clog2(RESULT_SLOTS+1)-1:0] reserved;
   logic credit;
   logic [REPLAY_INDEX_W:0] spare;
-
-  // out of reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-    end else begin
-      active <= 1'b1;
-    end
-  end
+  logic [REPLAY_INDEX_W:0] spare_next;
 
   // hash at the input: set a[17:9] ^ fold9(tag), meta 01 taken as I
   assign arriving_tag = req_data[SREQ_LINE_LSB + 12 +: TAG_W];
@@ -91,14 +82,25 @@ module sf_hash
   // A held request always finds a replay slot: spare counts the free slots
   // less the new requests not yet past the hold decision. A replay keeps its
   // own slot, so any request that passes stage 5 unheld gives one back.
-  assign req_ready = active && (input_count != 2'd2) && (spare != '0);
   assign push = req_valid & req_ready;
+  assign input_count_next = input_count + {1'b0, push} - {1'b0, pop_new};
+  assign spare_next = spare - {{REPLAY_INDEX_W{1'b0}}, push} + {{REPLAY_INDEX_W{1'b0}}, r4_moves & ~hold};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare <= REPLAY_DEPTH[REPLAY_INDEX_W:0];
     end else begin
-      spare <= spare - {{REPLAY_INDEX_W{1'b0}}, push} + {{REPLAY_INDEX_W{1'b0}}, r4_moves & ~hold};
+      spare <= spare_next;
+    end
+  end
+
+  // ready leaves the slice from its own register, formed from the next count
+  // and spare slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= (input_count_next != 2'd2) && (spare_next != '0);
     end
   end
 
@@ -132,7 +134,7 @@ module sf_hash
     if (!rst_n) begin
       input_count <= 2'd0;
     end else begin
-      input_count <= input_count + {1'b0, push} - {1'b0, pop_new};
+      input_count <= input_count_next;
     end
   end
 

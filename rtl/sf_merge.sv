@@ -32,7 +32,8 @@ module sf_merge
   input  logic res1_ready,
 
   // status
-  output logic [SLICE_COUNT-1:0] slice_pending,
+  output logic [1:0][SLICE_COUNT-1:0] slice_entered,
+  output logic [1:0][SLICE_COUNT-1:0] slice_left,
   output logic top_pending,
   output logic [1:0] slice_accepted,
   output logic [1:0] slice_returned,
@@ -44,11 +45,15 @@ module sf_merge
   localparam int DUE_DELAY = 6;
 
   logic [SLICE_COUNT-1:0] due [DUE_DELAY];
+  logic [SLICE_COUNT-1:0] hold_valid;
+  logic [SLICE_COUNT-1:0][SRES_W-1:0] hold_data;
+  logic [SLICE_COUNT-1:0] head_valid;
+  logic [SLICE_COUNT-1:0][SRES_W-1:0] head_data;
+  logic [SLICE_COUNT-1:0] head_offer;
   logic [1:0][9:0] source_valid;
   logic [1:0][9:0][SRES_W-2:0] source_data;
   logic [1:0][9:0] source_expected;
   logic [1:0][9:0] offer;
-  logic [1:0][SLICE_COUNT-1:0] held_slices;
   logic [1:0] held_top;
   logic [1:0] port_valid;
   logic [1:0][RES_W-1:0] port_data;
@@ -68,11 +73,35 @@ module sf_merge
     end
   end
 
+  // A result that the ports do not take at once waits in its slice's holding
+  // register. The slice's ready is only that register's empty flag, so no
+  // merge decision reaches back into the slice within the cycle.
+  for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_hold
+    assign head_valid[slice] = hold_valid[slice] | slice_valid[slice];
+    assign head_data[slice] = hold_valid[slice] ? hold_data[slice] : slice_data[slice];
+    assign head_offer[slice] = head_data[slice][SRES_STREAM_BIT] ? offer[1][slice] : offer[0][slice];
+    assign slice_ready[slice] = ~hold_valid[slice];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid[slice] <= 1'b0;
+      end else begin
+        hold_valid[slice] <= head_valid[slice] & ~head_offer[slice];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!hold_valid[slice]) begin
+        hold_data[slice] <= slice_data[slice];
+      end
+    end
+  end
+
   // sources by stream
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_slice
-      assign source_valid[stream][slice] = slice_valid[slice] & (slice_data[slice][SRES_STREAM_BIT] == 1'(stream));
-      assign source_data[stream][slice] = slice_data[slice][SRES_W-2:0];
+      assign source_valid[stream][slice] = head_valid[slice] & (head_data[slice][SRES_STREAM_BIT] == 1'(stream));
+      assign source_data[stream][slice] = head_data[slice][SRES_W-2:0];
     end
 
     assign source_valid[stream][8] = answer_valid[stream];
@@ -92,7 +121,7 @@ module sf_merge
       .port_valid(port_valid[stream]),
       .port_data(port_data[stream]),
       .port_ready(port_ready[stream]),
-      .held_slices(held_slices[stream]),
+      .accepted_slices(slice_left[stream]),
       .held_top(held_top[stream]),
       .slice_accepted(slice_accepted[stream]),
       .slice_returned(slice_returned[stream]),
@@ -100,11 +129,6 @@ module sf_merge
     );
 
     assign answer_ready[stream] = offer[stream][8];
-  end
-
-  // ready does not wait for valid, only for the stream of the waiting result
-  for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_ready
-    assign slice_ready[slice] = slice_data[slice][SRES_STREAM_BIT] ? offer[1][slice] : offer[0][slice];
   end
 
   assign config_ready = config_word[SRES_STREAM_BIT] ? offer[1][9] : offer[0][9];
@@ -116,9 +140,14 @@ module sf_merge
   assign res1_data = port_data[1];
   assign port_ready[1] = res1_ready;
 
-  // A result still held here blocks its slice's BISnps. The slice itself
-  // loads a BISnp only after its earlier results have left it.
-  assign slice_pending = held_slices[0] | held_slices[1];
+  // results of each slice entering the top, for the BISnp order
+  for (genvar stream = 0; stream < 2; stream++) begin : g_entered
+    for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_slice
+      assign slice_entered[stream][slice] = slice_valid[slice] & ~hold_valid[slice]
+                                          & (slice_data[slice][SRES_STREAM_BIT] == 1'(stream));
+    end
+  end
+
   assign top_pending = held_top[0] | held_top[1];
 
 endmodule

@@ -27,9 +27,9 @@ module sf_out
   output logic busy
 );
 
-  // the stage 8 register drains into the queue every cycle, so only the
-  // output register is left out of the credit count
-  localparam int QUEUE_DEPTH = RESULT_SLOTS - 1;
+  // The queue grows only while stage 8, the output register and its skid
+  // entry all hold credited results, so two fewer slots than credits suffice.
+  localparam int QUEUE_DEPTH = RESULT_SLOTS - 2;
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
   localparam int PENDING_W = $clog2(RESULT_SLOTS + 1);
 
@@ -39,10 +39,21 @@ module sf_out
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W:0] queue_count;
-  logic output_free;
+  logic queue_empty;
   logic queue_pop;
   logic queue_push;
+  logic [POINTER_W-1:0] read_pointer_step;
+  logic [POINTER_W-1:0] write_pointer_step;
   logic [PENDING_W-1:0] pending;
+
+  logic head_valid;
+  logic [SRES_W-1:0] head_data;
+  logic result_skid_valid;
+  logic [SRES_W-1:0] result_skid_data;
+  logic [SRES_W-1:0] output_next;
+  logic output_free;
+  logic taken;
+  logic taken_q;
 
   // stage 8 result register
   always_ff @(posedge clk) begin
@@ -59,42 +70,15 @@ module sf_out
     end
   end
 
-  // Output register, fed from the queue or straight from stage 8. Every
-  // next value is formed without res_ready, which arrives late and only
-  // picks between them.
-  logic taken;
-  logic taken_q;
-  logic queue_empty;
-  logic [SRES_W-1:0] next_data;
-  logic [POINTER_W-1:0] read_pointer_step;
-  logic [POINTER_W-1:0] write_pointer_step;
-  logic [POINTER_W:0] count_when_free;
-  logic [POINTER_W:0] count_when_held;
-
-  assign taken = res_valid & res_ready;
-  assign output_free = ~res_valid | res_ready;
+  // Queue, read into the output stage while its skid entry is empty. Stage 8
+  // passes straight through when the queue is empty, which keeps the latency.
   assign queue_empty = queue_count == '0;
-  assign queue_pop = output_free & ~queue_empty;
-  assign queue_push = stage_valid & ~(output_free & queue_empty);
-  assign next_data = queue_empty ? stage_data : queue_data[read_pointer];
+  assign head_valid = ~queue_empty | stage_valid;
+  assign head_data = queue_empty ? stage_data : queue_data[read_pointer];
+  assign queue_pop = ~queue_empty & ~result_skid_valid;
+  assign queue_push = stage_valid & ~(queue_empty & ~result_skid_valid);
   assign read_pointer_step = (read_pointer == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
   assign write_pointer_step = (write_pointer == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-  assign count_when_free = queue_empty ? queue_count : queue_count + {{POINTER_W{1'b0}}, stage_valid} - 1'b1;
-  assign count_when_held = queue_count + {{POINTER_W{1'b0}}, stage_valid};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-    end else if (output_free) begin
-      res_valid <= ~queue_empty | stage_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      res_data <= next_data;
-    end
-  end
 
   // the slot is written on every result and kept only when the pointer moves on
   always_ff @(posedge clk) begin
@@ -115,7 +99,38 @@ module sf_out
       if (queue_push) begin
         write_pointer <= write_pointer_step;
       end
-      queue_count <= output_free ? count_when_free : count_when_held;
+      queue_count <= queue_count + {{POINTER_W{1'b0}}, queue_push} - {{POINTER_W{1'b0}}, queue_pop};
+    end
+  end
+
+  // Output register with a skid entry. res_ready arrives late from the top,
+  // so it only picks whether the output register loads. The queue looks at
+  // the skid flag alone.
+  assign output_free = ~res_valid | res_ready;
+  assign taken = res_valid & res_ready;
+  assign output_next = result_skid_valid ? result_skid_data : head_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      result_skid_valid <= 1'b0;
+    end else if (output_free) begin
+      res_valid <= result_skid_valid | head_valid;
+      result_skid_valid <= 1'b0;
+    end else begin
+      result_skid_valid <= result_skid_valid | head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      res_data <= output_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!result_skid_valid) begin
+      result_skid_data <= head_data;
     end
   end
 
@@ -142,34 +157,38 @@ module sf_out
   end
 
   // BISnp output register with a skid register, so that the tracker never
-  // waits on bisnp_ready within the cycle
-  logic skid_valid;
-  logic [SBISNP_W-1:0] skid_data;
+  // waits on bisnp_ready within the cycle. bisnp_ready only picks whether the
+  // output register loads.
+  logic bisnp_skid_valid;
+  logic [SBISNP_W-1:0] bisnp_skid_data;
   logic bisnp_free;
   logic sent;
 
-  assign bisnp_load_ready = ~skid_valid;
+  assign bisnp_load_ready = ~bisnp_skid_valid;
   assign bisnp_free = ~bisnp_valid | bisnp_ready;
   assign sent = bisnp_valid & bisnp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bisnp_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      bisnp_skid_valid <= 1'b0;
+    end else if (bisnp_free) begin
+      bisnp_valid <= bisnp_skid_valid | bisnp_load;
+      bisnp_skid_valid <= 1'b0;
     end else begin
-      if (bisnp_free) begin
-        bisnp_valid <= skid_valid | bisnp_load;
-      end
-      skid_valid <= (skid_valid | bisnp_load) & ~bisnp_free;
+      bisnp_skid_valid <= bisnp_skid_valid | bisnp_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (bisnp_free) begin
-      bisnp_data <= skid_valid ? skid_data : bisnp_load_data;
+      bisnp_data <= bisnp_skid_valid ? bisnp_skid_data : bisnp_load_data;
     end
-    if (bisnp_load && !bisnp_free) begin
-      skid_data <= bisnp_load_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bisnp_skid_valid) begin
+      bisnp_skid_data <= bisnp_load_data;
     end
   end
 
@@ -181,13 +200,12 @@ module sf_out
     end
   end
 
+  // read only with bisnp_sent
   always_ff @(posedge clk) begin
-    if (sent) begin
-      bisnp_sent_entry <= bisnp_data[SBISNP_ENTRY_LSB +: ENTRY_W];
-    end
+    bisnp_sent_entry <= bisnp_data[SBISNP_ENTRY_LSB +: ENTRY_W];
   end
 
-  assign busy = (pending != '0) | bisnp_valid | skid_valid;
+  assign busy = (pending != '0) | bisnp_valid | bisnp_skid_valid;
 
   // the result credits keep the queue from overflowing
   always_ff @(posedge clk) begin

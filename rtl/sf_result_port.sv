@@ -17,7 +17,7 @@ module sf_result_port
   input  logic port_ready,
 
   // status
-  output logic [SLICE_COUNT-1:0] held_slices,
+  output logic [SLICE_COUNT-1:0] accepted_slices,
   output logic held_top,
   output logic slice_accepted,
   output logic slice_returned,
@@ -136,16 +136,17 @@ module sf_result_port
   end
 
   // status
-  assign held_slices = (out_source & {SLICE_COUNT{out_valid}}) | (skid_source & {SLICE_COUNT{skid_valid}});
   assign held_top = (out_valid & ~|out_source) | (skid_valid & ~|skid_source);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_accepted <= 1'b0;
+      accepted_slices <= '0;
       slice_returned <= 1'b0;
       error_result <= 1'b0;
     end else begin
       slice_accepted <= pop & |out_source;
+      accepted_slices <= out_source & {SLICE_COUNT{pop}};
       slice_returned <= |take[SLICE_COUNT-1:0];
       error_result <= capture & ((merged_code == RES_ERR_ADDR) | (merged_code == RES_ERR_OWNER));
     end

@@ -19,6 +19,9 @@ module sf_seq
   output logic clear_start,
   output logic bist_start,
 
+  // registered again in every clamp
+  output logic clamp_enable_next,
+
   // slice status, clamped
   input  logic [SLICE_COUNT-1:0] sweep_done,
   input  logic [SLICE_COUNT-1:0] clear_done,
@@ -161,6 +164,25 @@ module sf_seq
   assign drained = ingress_drained & config_idle & (outstanding == '0);
   assign settled = wait_count == 3'd0;
 
+  // The clamps open with the clear and close once the drain is complete.
+  // Every clamp registers the next value itself, in step with this register.
+  always_comb begin
+    clamp_enable_next = clamp_enable;
+    if (state == RELEASE && settled) begin
+      clamp_enable_next = 1'b1;
+    end else if (state == DRAIN && drained) begin
+      clamp_enable_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_enable <= 1'b0;
+    end else begin
+      clamp_enable <= clamp_enable_next;
+    end
+  end
+
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +190,6 @@ module sf_seq
       wait_count <= '0;
       slice_clock_enable <= 1'b0;
       slice_reset_n <= 1'b0;
-      clamp_enable <= 1'b0;
       alloc_enable <= 1'b0;
       to_slices <= 1'b0;
       port_hold <= 1'b0;
@@ -207,7 +228,6 @@ module sf_seq
         RELEASE: begin
           if (settled) begin
             state <= CLEAR;
-            clamp_enable <= 1'b1;
             clear_start <= 1'b1;
             wait_count <= SETTLE;
           end
@@ -257,7 +277,6 @@ module sf_seq
           if (drained) begin
             state <= CLOSE;
             to_slices <= 1'b0;
-            clamp_enable <= 1'b0;
           end
         end
 

@@ -47,6 +47,7 @@ module sf_top
   logic core_rst_n;
   logic ready_rst_n;
   logic valid_rst_n;
+  logic bi_rst_n;
   logic pm_rst_n;
   logic pm_rst_core_n;
   logic core_rst_pm_n;
@@ -90,6 +91,7 @@ module sf_top
   logic slice_clock_enable;
   logic slice_reset_n;
   logic clamp_enable;
+  logic clamp_enable_next;
   logic alloc_enable;
   logic sweep_start;
   logic clear_start;
@@ -110,7 +112,8 @@ module sf_top
   logic res1_valid;
   logic bisnp_port_valid;
   logic [SLICE_COUNT-1:0] slice_started;
-  logic [SLICE_COUNT-1:0] slice_pending;
+  logic [1:0][SLICE_COUNT-1:0] results_entered;
+  logic [1:0][SLICE_COUNT-1:0] results_left;
   logic top_pending;
 
   // slices, before the clamps
@@ -163,22 +166,30 @@ module sf_top
     .rst_out_n(core_rst_n)
   );
 
-  // Port handshakes drop as soon as rst_core_n is asserted. Two lightly
-  // loaded copies of the synchronizer keep this off the reset tree, the
-  // first for the request ports alone, whose budget is the tightest. Each
-  // handshake comes back from a flop that the core reset holds.
+  // Port handshakes drop as soon as rst_core_n is asserted. Lightly loaded
+  // copies of the synchronizer, one for each group of ports at its end of
+  // the spine, keep this off the reset tree. Each handshake is then one
+  // flop and one gate. These copies only gate ports and reset nothing, so
+  // they have no test-mode bypass, which would add a mux to those paths.
   sf_reset_sync u_ready_reset_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
-    .test_mode(test_mode),
+    .test_mode(1'b0),
     .rst_out_n(ready_rst_n)
   );
 
   sf_reset_sync u_valid_reset_sync (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
-    .test_mode(test_mode),
+    .test_mode(1'b0),
     .rst_out_n(valid_rst_n)
+  );
+
+  sf_reset_sync u_bi_reset_sync (
+    .clk(clk_core),
+    .rst_in_n(rst_core_n),
+    .test_mode(1'b0),
+    .rst_out_n(bi_rst_n)
   );
 
   sf_reset_sync u_pm_reset_sync (
@@ -335,7 +346,8 @@ module sf_top
     .res1_valid(res1_valid),
     .res1_data(mc_res1_data),
     .res1_ready(mc_res1_ready),
-    .slice_pending(slice_pending),
+    .slice_entered(results_entered),
+    .slice_left(results_left),
     .top_pending(top_pending),
     .slice_accepted(slice_accepted),
     .slice_returned(slice_returned),
@@ -352,18 +364,19 @@ module sf_top
     .slice_valid(bisnp_valid),
     .slice_data(bisnp_data),
     .slice_ready(bisnp_ready),
-    .slice_pending(slice_pending),
+    .results_entered(results_entered),
+    .results_left(results_left),
     .port_valid(bisnp_port_valid),
     .port_data(s2m_bisnp_data),
     .port_ready(s2m_bisnp_ready)
   );
 
-  assign s2m_bisnp_valid = bisnp_port_valid & valid_rst_n;
+  assign s2m_bisnp_valid = bisnp_port_valid & bi_rst_n;
 
   sf_birsp_route u_birsp_route (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .port_rst_n(valid_rst_n),
+    .port_rst_n(bi_rst_n),
     .port_valid(m2s_birsp_valid),
     .port_data(m2s_birsp_data),
     .port_ready(m2s_birsp_ready),
@@ -398,6 +411,7 @@ module sf_top
     .slice_clock_enable(slice_clock_enable),
     .slice_reset_n(slice_reset_n),
     .clamp_enable(clamp_enable),
+    .clamp_enable_next(clamp_enable_next),
     .alloc_enable(alloc_enable),
     .sweep_start(sweep_start),
     .clear_start(clear_start),
@@ -472,7 +486,9 @@ module sf_top
   );
 
   sf_clamp u_clamp0 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[0]),
     .slice_req_ready(raw_req_ready[0]),
@@ -548,7 +564,9 @@ module sf_top
   );
 
   sf_clamp u_clamp1 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[1]),
     .slice_req_ready(raw_req_ready[1]),
@@ -624,7 +642,9 @@ module sf_top
   );
 
   sf_clamp u_clamp2 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[2]),
     .slice_req_ready(raw_req_ready[2]),
@@ -700,7 +720,9 @@ module sf_top
   );
 
   sf_clamp u_clamp3 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[3]),
     .slice_req_ready(raw_req_ready[3]),
@@ -776,7 +798,9 @@ module sf_top
   );
 
   sf_clamp u_clamp4 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[4]),
     .slice_req_ready(raw_req_ready[4]),
@@ -852,7 +876,9 @@ module sf_top
   );
 
   sf_clamp u_clamp5 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[5]),
     .slice_req_ready(raw_req_ready[5]),
@@ -928,7 +954,9 @@ module sf_top
   );
 
   sf_clamp u_clamp6 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[6]),
     .slice_req_ready(raw_req_ready[6]),
@@ -1004,7 +1032,9 @@ module sf_top
   );
 
   sf_clamp u_clamp7 (
-    .enable(clamp_enable),
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .enable_next(clamp_enable_next),
     .test_mode(test_mode),
     .slice_scan_out(raw_scan_out[7]),
     .slice_req_ready(raw_req_ready[7]),

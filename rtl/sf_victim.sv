@@ -76,18 +76,21 @@ module sf_victim
   logic [LD_COUNT-1:0] over;
 
   // Allocation stop and quotas are registered at the boundary. A request
-  // reaches stage 7 several cycles after a quota write ahead of it.
+  // reaches stage 7 several cycles after a quota write ahead of it. The
+  // quotas are static, so their register samples in reset too.
   logic alloc_enable_q;
   logic [LD_COUNT*QUOTA_W-1:0] quota_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_enable_q <= 1'b0;
-      quota_q <= '0;
     end else begin
       alloc_enable_q <= alloc_enable;
-      quota_q <= quota;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    quota_q <= quota;
   end
 
   assign ld = r7_op[SOP_LD_LSB +: LD_W];
@@ -181,11 +184,14 @@ module sf_victim
   assign alloc_key = {victim_entry[ENT_TAG_LSB +: TAG_W], write_set};
   assign alloc_ld = use_own ? ld : r7_victim_ld;
 
-  // Occupancy counters, with the quota compare kept one step ahead. An LD
-  // that replaces its own line keeps its count, so neither side is counted.
+  // Occupancy counters. An LD that replaces its own line keeps its count,
+  // so neither side is counted.
   logic [LD_COUNT-1:0] gain;
   logic [LD_COUNT-1:0] loss;
   logic [LD_COUNT-1:0] swept;
+  logic [LD_COUNT-1:0] step_up;
+  logic [LD_COUNT-1:0] step_down;
+  logic [LD_COUNT-1:0] step_down_two;
 
   always_comb begin
     for (int owner = 0; owner < LD_COUNT; owner++) begin
@@ -193,50 +199,106 @@ module sf_victim
       loss[owner] = moves & ((hit_invalidate & r7_ld_select[owner])
                            | (allocate & ~use_own & ~r7_any_invalid & r7_victim_ld_select[owner]));
       swept[owner] = sweep_release && (sweep_release_ld == owner[LD_W-1:0]);
+      step_up[owner] = gain[owner] & ~loss[owner] & ~swept[owner];
+      step_down[owner] = (~gain[owner] & (loss[owner] ^ swept[owner])) | (gain[owner] & loss[owner] & swept[owner]);
+      step_down_two[owner] = ~gain[owner] & loss[owner] & swept[owner];
     end
   end
 
+  // the steps arrive late, so they only pick among counts formed from the register
   always_ff @(posedge clk) begin
     for (int owner = 0; owner < LD_COUNT; owner++) begin
       logic [QUOTA_W-1:0] count_up;
       logic [QUOTA_W-1:0] count_down;
       logic [QUOTA_W-1:0] count_down_two;
-      logic [QUOTA_W:0] margin;
-      logic at_least_minus_one;
-      logic at_least_zero;
-      logic at_least_one;
-      logic at_least_two;
       count_up = count[owner] + 1'b1;
       count_down = count[owner] - 1'b1;
       count_down_two = count[owner] - QUOTA_W'(2);
-      margin = {1'b0, count[owner]} - {1'b0, quota_q[owner*QUOTA_W +: QUOTA_W]};
-      at_least_minus_one = !margin[QUOTA_W] || (&margin);
-      at_least_zero = !margin[QUOTA_W];
-      at_least_one = !margin[QUOTA_W] && (margin != '0);
-      at_least_two = !margin[QUOTA_W] && (margin[QUOTA_W:1] != '0);
       if (!rst_n) begin
         count[owner] <= '0;
-        over[owner] <= 1'b0;
-      end else begin
-        case ({gain[owner], loss[owner], swept[owner]})
-          3'b100: begin
-            count[owner] <= count_up;
-            over[owner] <= at_least_minus_one;
-          end
-          3'b010, 3'b001, 3'b111: begin
-            count[owner] <= count_down;
-            over[owner] <= at_least_one;
-          end
-          3'b011: begin
-            count[owner] <= count_down_two;
-            over[owner] <= at_least_two;
-          end
-          default: begin
-            over[owner] <= at_least_zero;
-          end
-        endcase
+      end else if (step_up[owner]) begin
+        count[owner] <= count_up;
+      end else if (step_down[owner]) begin
+        count[owner] <= count_down;
+      end else if (step_down_two[owner]) begin
+        count[owner] <= count_down_two;
       end
     end
+  end
+
+  // over is kept one step ahead, so that it always reads count at or above
+  // quota. The full compare is registered and brought up to date by the step
+  // that followed, so the late steps only pick among flags formed from
+  // registers. A new quota takes effect two cycles after it reaches quota_q.
+  logic [LD_COUNT-1:0] at_quota;
+  logic [LD_COUNT-1:0] below_quota;
+  logic [LD_COUNT-1:0] above_quota;
+  logic [LD_COUNT-1:0] reached;
+  logic [LD_COUNT-1:0] reached_q;
+  logic [LD_COUNT-1:0] at_quota_q;
+  logic [LD_COUNT-1:0] below_quota_q;
+  logic [LD_COUNT-1:0] above_quota_q;
+  logic [LD_COUNT-1:0] step_up_q;
+  logic [LD_COUNT-1:0] step_down_q;
+  logic [LD_COUNT-1:0] step_down_two_q;
+  logic [LD_COUNT-1:0] over_next;
+
+  always_comb begin
+    for (int owner = 0; owner < LD_COUNT; owner++) begin
+      logic [QUOTA_W:0] limit;
+      limit = {1'b0, quota_q[owner*QUOTA_W +: QUOTA_W]};
+      at_quota[owner] = {1'b0, count[owner]} == limit;
+      below_quota[owner] = {1'b0, count[owner]} + 1'b1 == limit;
+      above_quota[owner] = {1'b0, count[owner]} == limit + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int owner = 0; owner < LD_COUNT; owner++) begin
+      reached_q[owner] <= count[owner] >= quota_q[owner*QUOTA_W +: QUOTA_W];
+    end
+    at_quota_q <= at_quota;
+    below_quota_q <= below_quota;
+    above_quota_q <= above_quota;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_up_q <= '0;
+      step_down_q <= '0;
+      step_down_two_q <= '0;
+    end else begin
+      step_up_q <= step_up;
+      step_down_q <= step_down;
+      step_down_two_q <= step_down_two;
+    end
+  end
+
+  always_comb begin
+    for (int owner = 0; owner < LD_COUNT; owner++) begin
+      if (step_up_q[owner]) begin
+        reached[owner] = reached_q[owner] | below_quota_q[owner];
+      end else if (step_down_q[owner]) begin
+        reached[owner] = reached_q[owner] & ~at_quota_q[owner];
+      end else if (step_down_two_q[owner]) begin
+        reached[owner] = reached_q[owner] & ~at_quota_q[owner] & ~above_quota_q[owner];
+      end else begin
+        reached[owner] = reached_q[owner];
+      end
+      if (step_up[owner]) begin
+        over_next[owner] = reached[owner] | below_quota[owner];
+      end else if (step_down[owner]) begin
+        over_next[owner] = reached[owner] & ~at_quota[owner];
+      end else if (step_down_two[owner]) begin
+        over_next[owner] = reached[owner] & ~at_quota[owner] & ~above_quota[owner];
+      end else begin
+        over_next[owner] = reached[owner];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    over <= over_next;
   end
 
   always_ff @(posedge clk) begin
