@@ -127,7 +127,7 @@ bits         field
 ============ ========================================================
 
 A BIRsp is dropped, and counted in ``STRAY_COUNT``, when BITag[11:9] is not
-zero, when its entry field is at or above ``TRACKER_DEPTH`` (48), when the
+zero, when its entry field is at or above ``TRACKER_DEPTH`` (36), when the
 entry is free or has not yet sent its BISnp, when its LD-ID differs from the
 entry's, or when the slices are off.
 

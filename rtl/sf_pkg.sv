@@ -1,7 +1,7 @@
 package sf_pkg;
 
   // sizes
-  localparam int TRACKER_DEPTH = 48;
+  localparam int TRACKER_DEPTH = 36;
   localparam int REPLAY_DEPTH = 16;
   localparam int LD_COUNT = 16;
   localparam int SLICE_COUNT = 8;
