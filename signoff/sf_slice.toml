@@ -33,3 +33,14 @@ sdc = ["constraints/modes/sf_slice_bist.sdc"]
 
 [power]
 workload = "test=storm"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[0]", "req_data[1]", "req_data[2]"]
+reason = "a[8:6] only chose the slice in the top; within a slice a line is named by its set and tag"

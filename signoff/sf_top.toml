@@ -2,6 +2,9 @@ include = "signoff/sf_top.limits.toml"
 design = "designs/sf_top.json"
 patience = 4
 
+[vars]
+slice_views = "build/sf_slice/abstract_final"
+
 # test ports are timed at a fifth of the period in the functional modes
 [[timing.port]]
 name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
@@ -30,9 +33,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "sf_slice"
-lef = "build/sf_slice/abstract/sf_slice.lef"
+lef = "$slice_views/sf_slice.lef"
 gds = "build/sf_slice/final/sf_slice.gds"
-lib = { slow = "build/sf_slice/abstract/sf_slice_ss.lib", typical = "build/sf_slice/abstract/sf_slice_tt.lib", fast = "build/sf_slice/abstract/sf_slice_ff.lib" }
+lib = { slow = "$slice_views/sf_slice_ss.lib", typical = "$slice_views/sf_slice_tt.lib", fast = "$slice_views/sf_slice_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -57,7 +57,8 @@ set edge_margin 1.08
 set bank_gap 1.08
 set channel [expr {($width - 2 * $edge_margin - $bank_gap - 4 * $sram_width) / 2}]
 set upper_y [expr {$height - $edge_margin - $sram_height}]
-set lower_y [expr {$upper_y - $sram_height}]
+# one row apart, so that a macro's pins keep their spacing to the obstruction below
+set lower_y [expr {$upper_y - $sram_height - 0.27}]
 for {set bank 0} {$bank < 2} {incr bank} {
   set left_x [expr {$edge_margin + $bank * (2 * $sram_width + $channel + $bank_gap)}]
   set right_x [expr {$left_x + $sram_width + $channel}]
