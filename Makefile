@@ -150,6 +150,7 @@ FORCE:
 # the other levels and the project's own checks
 include flow/top.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
 include model/model.mk
 include scripts/checks.mk
 
