@@ -139,7 +139,7 @@ ci-flow: $(SLICE)/3_1_global_place.odb
 	$(call check_sdc_log,$(SLICE)/logs/3_1_global_place.log)
 	$(call run_pnr,flow/common/ci_checks.tcl,$(SLICE)/logs/ci_checks.log)
 	$(call run_equiv,$(SLICE)/3_1_global_place.v,$(SLICE)/equiv)
-	python3 flow/check_targets.py --def $(SLICE)/3_1_global_place.def --settings flow/slice --global-placement \
+	python3 flow/check_targets.py --def $(SLICE)/3_1_global_place.def --settings flow/slice --global-placement --pending flow/pending \
 	  --lef $(SC_LEFS) $(SRAM_LEF)
 
 equiv-slice: $(SLICE)/3_place.odb

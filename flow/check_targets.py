@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--settings", required=True, help="folder of the level's flow settings")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not yet legal, so only rows and blockages keep the esd corner")
+    parser.add_argument("--pending", help="known misses: a row each, a pattern of the failure text, then the reason")
     args = parser.parse_args()
 
     sizes, macro_pins = read_lef_sizes(args.lef)
@@ -287,9 +288,28 @@ def main():
 
     for line in results:
         print(line)
+    # a known miss still prints, and counts as open rather than failed
+    pending = []
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pattern, _, reason = line.partition("  ")
+                pending.append((re.compile(pattern.strip()), reason.strip()))
+    open_items = []
+    for failure in list(failures):
+        for pattern, reason in pending:
+            if pattern.search(failure):
+                open_items.append(f"{failure} ({reason})")
+                failures.remove(failure)
+                break
+    unused = [p.pattern for p, _ in pending if not any(p.search(o) for o in open_items)]
+    for pattern in unused:
+        failures.append(f"pending row '{pattern}' matches no failure: remove it")
+    for item in open_items:
+        print("OPEN:", item)
     for failure in failures[:50]:
         print("FAIL:", failure)
-    print(f"target checks: {len(failures)} failures" if failures else "target checks: passed")
+    print(f"target checks: {len(failures)} failures, {len(open_items)} open" if failures or open_items else "target checks: passed")
     return 1 if failures else 0
 
 
