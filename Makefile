@@ -160,3 +160,14 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 
+
+# small layout pictures for the documents, from the placed databases
+.PHONY: pictures
+pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(SRAM_LEF)" \
+	  DEF_FILE=$(SLICE)/3_place.def IMAGE=doc/images/sf_slice.png RESOLUTION=0.25 \
+	  openroad -threads $(THREADS) -no_init -exit flow/common/picture.tcl > $(SLICE)/logs/picture_doc.log 2>&1
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(SLICE_LEF)" \
+	  DEF_FILE=$(TOP)/3_place.def IMAGE=doc/images/sf_top.png \
+	  openroad -threads $(THREADS) -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture_doc.log 2>&1

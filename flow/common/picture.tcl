@@ -9,4 +9,8 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.12 {*}$options $::env(IMAGE)
+set resolution 0.12
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)
