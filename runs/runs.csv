@@ -1,0 +1,10 @@
+run,date,rtl_commit,level,stage,instances,cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,note
+r01,2026-12-20,7cc5e54,sf_slice,synthesis,29869,,,,,,,,first synthesis of the real slice RTL at TRACKER_DEPTH 48; 6357 registers
+r02,2026-12-20,7cc5e54,sf_slice,placement,32519,5068,51.1,65.0,0,,,,outline 114.3 x 182.8 um; scan flops swapped and stitched
+r03,2026-12-20,7cc5e54,sf_top,placement,19608,2588,79.5,-322.3,-9566.5,,1,,paths from the static test_mode pin; -47.3 ps without them
+r04,2026-12-20,7cc5e54,sf_slice,route+signoff,34836,,52.6,104.6,0,11.4,0,4,sign-off SS setup and FF hold; four M4 spacing markers between stacked SRAMs
+r05,2026-12-20,0b1dad7,sf_top,placement,,,,121,0,,,,scratch placement after the RTL timing fixes
+r06,2026-12-20,0b1dad7,sf_slice,placement,,,,105.5,0,,,,scratch placement after the RTL timing fixes
+r07,2026-12-20,199aec0,sf_slice,synthesis,29162,,,,,,,,TRACKER_DEPTH 36; 6359 registers
+r08,2026-12-20,199aec0,sf_slice,route,31344,4762,49.7,86.0,0,12.1,0,,placement figures for instances and area; route figures from the flow's own report at SS (setup) and FF (hold)
+r09,2026-12-20,199aec0,sf_top,placement,20542,2753,79.6,0.0,0,,,,16721 cells at synthesis with 3810 registers

@@ -1,0 +1,75 @@
+# Kettledrum-SF
+
+Kettledrum-SF is the back-invalidate snoop filter of a multi-logical-device CXL
+memory expander, on ASAP7 at 900 MHz. It keeps an inclusive record of every
+HDM-DB line that a host caches, for up to 16 logical devices, and sends a
+back-invalidate snoop when a line must leave the filter. Eight identical slice
+partitions (`sf_slice`, eight 256x64 SRAMs each, on the switched rail VDD_SF)
+sit in two mirrored rows around a shared top (`sf_top`, on VDD) that holds the
+request distribution, result merge, BISnp arbiter, configuration, power
+sequencer and the clamps.
+
+![sf_top placed: eight slices around the spine](doc/images/sf_top.png)
+![sf_slice placed: two SRAM banks away from the pin edge, logic in the pin half](doc/images/sf_slice.png)
+
+The pictures are made by `make pictures` from the placed databases of runs r08
+and r09 (RTL of commit 199aec0).
+
+**The design is not signed off.** Both levels are placed at full size, the
+slice is routed to GDS and has had full sign-off runs, and the top has not yet
+been routed. What is closed and what is open is listed below.
+
+## Targets
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS (0.63 V, 100 C), slice | slack >= 0 | +86.0 ps after routing (flow), +104.6 ps in sign-off on the earlier netlist | r08, r04 |
+| hold at FF, slice | slack >= 0 | +12.1 ps after routing | r08 |
+| setup at SS, top | slack >= 0 | 0.0 ps worst at placement, ideal clocks | r09 |
+| hold at FF, top | slack >= 0 | not measured: no clock tree yet | open |
+| SLVT share | <= 32% of instances | 0% at both levels (RVT and LVT only) | r08, r09 |
+| static IR drop | <= 3% at 1.25 x storm power (0.6% slice, 1.8% top at storm power) | not measured | open |
+| lookup latency, unloaded | <= 12 cycles | 10 cycles (`FIGURE lookup_latency_cycles 10`) | bench `test=latency` |
+| evictions per slice per 1,000 cycles | >= 80 | 85 (`FIGURE slice_evictions_per_kcycle 85`) | bench `test=storm`, r07 |
+| tracker match and hold decision | one cycle | one cycle (edge 5 of the pipeline) | bench `test=replay` |
+| slice outputs through clamps | every output | 840 of 840 in the synthesized top; 31 bypassed after placement repair | `make check-clamps`, open |
+| four-state netlist run through drain, off, on, clear | no top output unknown | RTL reset run only: 0 unknown | `make fourstate-rtl`, open |
+| slice size | 25,000 instances (estimate) | 29,162 cells at synthesis, 31,344 placed | r07, r08 |
+| top size | 15,000 instances (estimate) | 16,721 cells at synthesis, 20,542 placed | r09 |
+
+Figures in this table come from the runs named, recorded in `runs/runs.csv`
+with a short record of each run that decided something.
+
+## Closed
+
+- Specification (`doc/`), review table with findings R1 to R15 and S1 to S6,
+  and the protocol models (`make model`), which pass with every rule on.
+- RTL of both levels and the self-checking testbench with its reference
+  model: `signoff run --only lock,design,bench` passes at both levels.
+- Constraints for both levels and every mode; the slice passes sign-off's
+  sdc, constrained, exceptions, slack, clocks and electrical checks.
+- Slice flow to GDS: LVS and DRC pass in sign-off.
+
+## Open
+
+Each open item of sign-off is listed in `signoff/pending` and the known
+misses of the floorplan and scan targets in `flow/pending`.
+
+- Mutants: 23 of 30 caught in the first run (85% needed); better tests for the
+  survivors are in progress.
+- The top's scan chains, clock tree, routing, GDS and sign-off run.
+- Power and IR drop at both levels.
+- The slice's scan chains hold about 1,590 flops each against about 1,500.
+- The final-netlist four-state run and flat timing across the hierarchy.
+
+## Using it
+
+The project needs the sign-off command `signoff` and the tools named in
+`tools/README.rst` (synthesis, place and route, simulation and equivalence),
+all installed on the machine.
+
+- Test command (CI): `bash .ci/run`, which runs `make ci`.
+- `make model`: the protocol models (outside CI).
+- `make slice-final`, `make top-place`: the layouts, each stage saved.
+- `make check-clamps check-vt check-util fourstate-rtl bist-stuck`: the
+  project's own checks.
