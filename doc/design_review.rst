@@ -28,7 +28,7 @@ their plusargs.
      - The tag is a[42:18]. The slice is a[8:6] XOR a 3-bit fold of the tag
        and the set is a[17:9] XOR a 9-bit fold of it, so each field inverts on
        its own.
-     - review (a sweep of a[17:6] under several tags maps to distinct slice
+     - hash (a sweep of a[17:6] under several tags maps to distinct slice
        and set), storm (BISnp addresses equal the evicted lines)
    * - R2
      - The kit's SRAM model ORs a write into the old word. A replaced victim
@@ -41,17 +41,18 @@ their plusargs.
        at start and an unknown output when not read, is used in every
        simulation and as the macro's model in sign-off. Read data is captured
        only in the cycle after its read.
-     - storm, power (four-state run of the final netlist through power-up,
-       clear and the first lookup), bist (passes on a clean model, fails with
-       a stuck bit)
+     - hash (eviction and overwrite), bist (passes on the clean model),
+       ``make bist-stuck`` (reports exactly the SRAM with a stuck cell),
+       ``make fourstate-rtl``; the four-state run of the final netlist is open
    * - R3
      - 32 tracker entries, each living about 408 cycles, sustain 32 / 408 = 78
        evictions per 1,000 cycles per slice in the storm, under the target of
        80.
      - serious
-     - ``TRACKER_DEPTH`` is 36 (at least 34), within the accepted 16 to 48,
-       giving 88 at a 410-cycle entry life. If the instance count then misses
-       its estimate, the estimate is corrected.
+     - ``TRACKER_DEPTH`` is 36, within the accepted 16 to 48. The storm
+       measures 85 at 36 and 79 at 34 (run r07), since an entry lives about
+       425 cycles. The slice's count (29,162 cells at synthesis) is above its
+       25,000 estimate, and the estimate is corrected rather than the design.
      - storm (``slice_evictions_per_kcycle`` at least 80, host answering 400
        cycles after the BISnp leaves the port)
    * - R4
@@ -84,7 +85,7 @@ their plusargs.
      - Order is kept within a stream only. Between streams it is free, even
        for one line, as the Interface chapter states, and stream 0 is looked up
        first in the same cycle.
-     - order (per-stream order for each line, any order between streams)
+     - replay (per-stream order for each line, any order between streams)
    * - R7
      - Power-off waited for all eight slice pipelines to be empty in the same
        cycle under traffic, which happens in about 1e-7 of cycles, so the
@@ -191,7 +192,7 @@ their plusargs.
      - serious
      - A victim's BISnp leaves only after every earlier result of its slice
        has been accepted at a result port.
-     - order (this sequence), model: sf_messages
+     - replay (this sequence), model: sf_messages
    * - S3
      - A clk_pm reset during a drain set the acknowledgement register to its
        reset value 0 while the request was low, which signalled that power-off
@@ -206,7 +207,7 @@ their plusargs.
        write-back could restore a line that the sweep had just swept.
      - serious
      - Sweeper accesses take part in the set interlock in both directions.
-     - power (drain under traffic to the swept sets), review
+     - power (drain under traffic to the swept sets), model: sf_pipeline
    * - S5
      - BIST could start with requests still inside the slices, and the march
        destroyed an entry that one of them had just written.
@@ -222,4 +223,4 @@ their plusargs.
      - Both request ports are held at power-on until every untracked answer
        has been accepted. The same hold is applied when requests return to the
        slices after BIST.
-     - power (result port stalled across power-on), order
+     - power (result port stalled across power-on)
