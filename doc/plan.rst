@@ -457,27 +457,33 @@ mirrored rows of four on either side of a horizontal spine that holds the top
 logic. The slice abstract has its pin edge at the bottom, so the upper row is
 placed R0 and the lower row MX, and every pin edge faces the spine.
 
-============= ====== ============== ===============
-region        orient x (um)         y (um)
-============= ====== ============== ===============
-die                  0 to 470       0 to 395
-lower row     MX     7 to 463       4.5 to 172.5
-spine                0 to 470       172.5 to 222.5
-upper row     R0     7 to 463       222.5 to 390.5
-============= ====== ============== ===============
+============= ====== ================== ===================
+region        orient x (um)             y (um)
+============= ====== ================== ===================
+die                  0 to 507.438       0 to 424.710
+lower row     MX     7.344 to 500.094   4.590 to 187.380
+spine                0 to 507.438       187.380 to 237.330
+upper row     R0     7.344 to 500.094   237.330 to 420.120
+============= ====== ================== ===================
 
-============= ========================= =============
+============= ========================= ====================
 instance      row                       x (um)
-============= ========================= =============
-``u_slice0``  upper                     7 to 112
-``u_slice1``  upper                     124 to 229
-``u_slice2``  upper                     241 to 346
-``u_slice3``  upper                     358 to 463
-``u_slice4``  lower                     7 to 112
-``u_slice5``  lower                     124 to 229
-``u_slice6``  lower                     241 to 346
-``u_slice7``  lower                     358 to 463
-============= ========================= =============
+============= ========================= ====================
+``u_slice0``  lower                     7.344 to 121.662
+``u_slice1``  lower                     133.488 to 247.806
+``u_slice2``  lower                     259.632 to 373.950
+``u_slice3``  lower                     385.776 to 500.094
+``u_slice4``  upper                     7.344 to 121.662
+``u_slice5``  upper                     133.488 to 247.806
+``u_slice6``  upper                     259.632 to 373.950
+``u_slice7``  upper                     385.776 to 500.094
+============= ========================= ====================
+
+The slice's outline grew from the first 105 x 168 um to 114.318 x 182.790 um
+once the placed cell area was known (see Slice area), so the die is 507.438 x
+424.710 um rather than the first 470 x 395 um. Slice origins lie on a 0.432 um
+grid so that the abstract's pins land on the top's tracks, and the channels
+are 11.826 um.
 
 Request, BISnp, BIRsp, power-manager, clock, reset and test pins are on the west
 end of the spine, and result pins on the east end beside the merge. The BISnp
@@ -537,10 +543,12 @@ Slice area
 item                        figure        basis
 =========================== ============= ==================================
 SRAMs                       5,618 um2     8 x 16.72 x 42 um (kit LEF)
-cells after routing         3,700 um2     estimate, scan and hold buffers
-                                          included
-core at 53% utilization     17,580 um2    (5,618 + 3,700) / 0.53
-outline at 1.6:1            105 x 168 um  17,640 um2, 52.8% utilized
+cells at placement          4,762 um2     run r08, scan flops included
+cells after routing         5,450 um2     estimate: 8 to 12% routing growth
+                                          and the SRAM inputs' hold buffers
+core at 53% utilization     20,900 um2    (5,618 + 5,450) / 0.53
+outline at 1.6:1            114.3 x 182.8 20,896 um2; the first plan was
+                            um            105 x 168 um for 3,700 um2 of cells
 ESD corner                  144 um2       12 x 12 um, no cells
 =========================== ============= ==================================
 
@@ -555,9 +563,9 @@ item                      figure       basis
 ========================= ============ ==========================================
 channels between slices   12 um        the specification's maximum, no pins on
                                        the side edges
-die width                 470 um       4 x 105 + 3 x 12 = 456, and 7 um each end
+die width                 507.4 um     4 x 114.3 + 3 x 11.8 = 492.8, and 7.3 um each end
 spine depth               50 um        one row of bumps, and the bus tracks below
-die height                395 um       2 x 168 + 50 = 386, and 4.5 um each edge
+die height                424.7 um     2 x 182.8 + 50 = 415.5, and 4.6 um each edge
 spine tracks              about 1,800  M4 (50 / 0.048) and M6 (50 / 0.064)
 bus wires at a cut        about 750    estimate, at the middle of the spine
 ========================= ============ ==========================================
@@ -664,9 +672,9 @@ At most 32% of the instances of each level may be SLVT cells, and so at most
 =============== ============== ================
 level           instances      SLVT at most
 =============== ============== ================
-slice           25,000         8,000 (estimate)
-top             15,000         4,800 (estimate)
-filter          215,000        68,800 (estimate)
+slice           31,344         10,030 (placed, run r08)
+top             20,542         6,573 (placed, run r09)
+filter          271,294        86,814
 =============== ============== ================
 
 Port budgets
