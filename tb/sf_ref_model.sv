@@ -54,6 +54,7 @@ package sf_ref_model;
     int set;
     bit tracked_path;
     logic [15:0] ld_enable;
+    logic [QUOTA_W-1:0] quota;
     bit may_untracked;
     bit must_untracked;
     bit may_deny;
@@ -320,6 +321,7 @@ package sf_ref_model;
       r.slice = hash_slice(r.line);
       r.set = hash_set(r.line);
       r.ld_enable = ld_enable;
+      r.quota = quota[r.ld];
       // an enable write on the other stream has no order against this request
       if (stream != enable_stream && cycle - enable_cycle <= 32 && enable_before[r.ld] != ld_enable[r.ld])
         r.may_deny = 1;
@@ -406,8 +408,9 @@ package sf_ref_model;
       if (all_recent) for (int w = 0; w < WAYS; w++) if (w != way) s.recent[w] = 0;
     endfunction
 
-    function int choose_way(set_state s, int slice, logic [3:0] ld);
-      if (count[slice][ld] >= quota[ld]) begin
+    // a quota write reaches only the requests behind it on its stream
+    function int choose_way(set_state s, int slice, logic [3:0] ld, logic [QUOTA_W-1:0] limit);
+      if (count[slice][ld] >= limit) begin
         for (int w = 0; w < WAYS; w++)
           if (s.valid[w] && get_line(s.line[w]).ld == ld) return w;
       end
@@ -427,7 +430,7 @@ package sf_ref_model;
       l.meta = r.meta;
       l.swept = 0;
       if (s.exact) begin
-        int way = choose_way(s, r.slice, r.ld);
+        int way = choose_way(s, r.slice, r.ld, r.quota);
         if (s.valid[way]) begin
           line_state victim = get_line(s.line[way]);
           victim.tracked = 0;

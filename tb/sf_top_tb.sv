@@ -457,6 +457,26 @@ module sf_top_tb;
     end
   endtask
 
+  // results that must come without waiting on anything
+  task automatic wait_tickets(int tickets[$], int limit, string what);
+    longint start = cycle;
+    foreach (tickets[index]) begin
+      while (!ticket_done.exists(tickets[index])) begin
+        tick();
+        if (cycle - start > limit) fatal_stop($sformatf("no result within %0d cycles: %s", limit, what));
+      end
+    end
+  endtask
+
+  task automatic wait_snoops(int total, int limit, string what);
+    longint start = cycle;
+    while (snoops_total < total) begin
+      tick();
+      if (cycle - start > limit)
+        fatal_stop($sformatf("%0d BISnps missing after %0d cycles: %s", total - snoops_total, limit, what));
+    end
+  endtask
+
   function automatic bit busy();
     if (stream_queue[0].size() != 0 || stream_queue[1].size() != 0) return 1;
     if (m2s_req0_valid || m2s_req1_valid || m2s_birsp_valid) return 1;
@@ -663,6 +683,17 @@ module sf_top_tb;
       end
     end
     settle();
+
+    // one request a cycle on one stream, each to the next slice in some order, so no two results meet
+    note("back-to-back requests to different slices");
+    for (int round = 0; round < 8; round++) begin
+      int stride = 2 * (round % 4) + 1;
+      for (int index = 0; index < SLICE_COUNT; index++) begin
+        int slice = (stride * index + round) % SLICE_COUNT;
+        void'(push_item(round / 4, memory_word(0, META_S, line_at(slice, 300 + round, 200 + index)), 1'b0, RES_GRANT));
+      end
+      settle();
+    end
     measure_latency = 1'b0;
     $display("FIGURE lookup_latency_cycles %0d", latency_max);
     if (latency_max != 10 || latency_min != 10)
@@ -728,6 +759,51 @@ module sf_top_tb;
     logic [LINE_W-1:0] second;
     logic [LINE_W-1:0] lines[$];
     check_hash();
+
+    // every LD across its quota of 2 in every slice, each count change followed at once by a lookup that reads it
+    enable(16'hffff);
+    for (int ld = 0; ld < LD_COUNT; ld++) set_quota(ld, 2);
+    for (int step = 0; step < 8; step++) begin
+      for (int ld = 0; ld < LD_COUNT; ld++) begin
+        for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+          logic [LINE_W-1:0] home[5];
+          logic [LINE_W-1:0] spare[3];
+          int stream = slice / 4;
+          for (int index = 0; index < 5; index++) home[index] = line_at(slice, 402 + 4 * ld, 7500 + index);
+          for (int index = 0; index < 3; index++) spare[index] = line_at(slice, 403 + 4 * ld + index, 7510 + index);
+          case (step)
+            0: void'(push_item(stream, memory_word(4'(ld), META_S, home[0]), 1'b0, RES_GRANT));
+            1: begin
+              void'(push_item(stream, memory_word(4'(ld), META_S, spare[0]), 1'b0, RES_GRANT));
+              void'(push_item(stream, memory_word(4'(ld), META_S, home[1]), 1'b0, RES_GRANT));
+            end
+            2: begin
+              void'(push_item(stream, memory_word(4'(ld), META_I, spare[0]), 1'b0, RES_GRANT));
+              void'(push_item(stream, memory_word(4'(ld), META_S, home[2]), 1'b0, RES_GRANT));
+            end
+            3: void'(push_item(stream, memory_word(4'(ld), META_S, spare[1]), 1'b0, RES_GRANT));
+            4: void'(push_item(stream, memory_word(4'(ld), META_S, spare[2]), 1'b0, RES_GRANT));
+            5: begin
+              void'(push_item(stream, memory_word(4'(ld), META_I, spare[2]), 1'b0, RES_GRANT));
+              void'(push_item(stream, memory_word(4'(ld), META_S, home[3]), 1'b0, RES_GRANT));
+            end
+            6: begin
+              void'(push_item(stream, memory_word(4'(ld), META_I, spare[1]), 1'b0, RES_GRANT));
+              void'(push_item(stream, memory_word(4'(ld), META_S, home[4]), 1'b0, RES_GRANT));
+            end
+            default: begin
+              void'(push_item(stream, memory_word(4'(ld), META_I, home[2]), 1'b0, RES_GRANT));
+              void'(push_item(stream, memory_word(4'(ld), META_I, home[4]), 1'b0, RES_GRANT));
+            end
+          endcase
+        end
+      end
+      settle();
+      if (step == 4) check_registers();
+    end
+    drain();
+    check_registers();
+    for (int ld = 0; ld < LD_COUNT; ld++) set_quota(ld, QUOTA_RESET);
 
     // the review's pair of lines
     first = 37'h0;
@@ -929,6 +1005,44 @@ module sf_top_tb;
     res_ready_percent = '{100, 100};
     bisnp_ready_percent = 100;
     stream_idle_percent = '{0, 0};
+
+    // every tracker entry of every slice freed on its own, then its line asked for at once
+    note("requests to lines whose tracker entries were just freed");
+    begin
+      int sets = (TRACKER_DEPTH + WAYS - 1) / WAYS;
+      host_hold = 1'b1;
+      for (int way = 0; way < WAYS; way++)
+        for (int set = 0; set < sets; set++)
+          for (int slice = 0; slice < SLICE_COUNT; slice++)
+            void'(push_item(slice % 2, memory_word(0, META_S, line_at(slice, 400 + set, 20000 + way)), 1'b0,
+                            RES_GRANT));
+      for (int index = 0; index < TRACKER_DEPTH; index++)
+        for (int slice = 0; slice < SLICE_COUNT; slice++)
+          void'(push_item(slice % 2, memory_word(0, META_S, line_at(slice, 400 + index % sets, 20100 + index)), 1'b0,
+                          RES_GRANT));
+      settle();
+      wait_snoops(snoops_total + SLICE_COUNT * TRACKER_DEPTH - held_snoops.size(), 2000, "tracker fill");
+      for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+        logic [LINE_W-1:0] freed[SLICE_COUNT];
+        int tickets[$];
+        for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+          int found = -1;
+          foreach (held_snoops[index])
+            if (held_snoops[index][8:6] == 3'(slice) && held_snoops[index][5:0] == 6'(entry)) found = index;
+          if (found < 0) fatal_stop($sformatf("no BISnp for slice %0d entry %0d", slice, entry));
+          freed[slice] = held_snoops[found][BISNP_ADDR_LSB +: LINE_W];
+          schedule_answer(held_snoops[found], cycle + 1);
+          held_snoops.delete(found);
+        end
+        while (answers.size() != 0 || m2s_birsp_valid) tick();
+        tick(2);
+        for (int slice = 0; slice < SLICE_COUNT; slice++)
+          tickets.push_back(push_item(slice % 2, memory_word(0, META_I, freed[slice]), 1'b0, RES_GRANT));
+        wait_tickets(tickets, 100, $sformatf("request to a line of freed entry %0d", entry));
+      end
+      host_hold = 1'b0;
+      drain();
+    end
   endtask
 
   task automatic test_config();
@@ -1013,6 +1127,22 @@ module sf_top_tb;
     end
     drain();
     check_registers();
+
+    // a quota write right behind lookups that the set interlock keeps in the slice
+    enable(16'h0200);
+    for (int stream = 0; stream < 2; stream++) begin
+      logic [LINE_W-1:0] owned = line_at(3, 120 + stream, 700);
+      expect_code(stream, 9, META_S, owned, RES_GRANT);
+      for (int index = 0; index < 3; index++)
+        void'(push_item(stream, memory_word(9, META_S, owned), 1'b0, RES_GRANT));
+      void'(push_item(stream, memory_word(9, META_S, line_at(3, 120 + stream, 701)), 1'b0, RES_GRANT));
+      void'(push_item(stream, config_word(CFG_WRITE, REG_QUOTA + 8'd9, 1), 1'b0, RES_CFG_ACK));
+      void'(push_item(stream, memory_word(9, META_S, line_at(3, 120 + stream, 702)), 1'b0, RES_GRANT));
+      settle();
+      set_quota(9, QUOTA_RESET);
+    end
+    drain();
+    check_registers();
   endtask
 
   task automatic test_stray();
@@ -1065,6 +1195,42 @@ module sf_top_tb;
       tick();
     end
     drain();
+    check_registers();
+
+    // BISnps queued behind a stalled port, from each slice alone and then from two slices
+    note("BISnps waiting at the port");
+    for (int way = 0; way < WAYS; way++) begin
+      for (int slice = 0; slice < SLICE_COUNT; slice++)
+        void'(push(way % 2, memory_word(3, META_S, line_at(slice, 250, 9800 + way))));
+      void'(push(way % 2, memory_word(3, META_S, line_at(7, 251, 9800 + way))));
+    end
+    drain();
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      bisnp_ready_percent = 0;
+      for (int index = 0; index < 6; index++)
+        void'(push(index % 2, memory_word(3, META_S, line_at(slice, 250, 9810 + index))));
+      settle();
+      tick(40);
+      bisnp_ready_percent = 100;
+      wait_snoops(snoops_total + 6, 200, $sformatf("BISnps of slice %0d alone", slice));
+    end
+    bisnp_ready_percent = 0;
+    for (int index = 0; index < 6; index++) begin
+      void'(push(0, memory_word(3, META_S, line_at(2, 250, 9820 + index))));
+      void'(push(1, memory_word(3, META_S, line_at(7, 251, 9820 + index))));
+    end
+    settle();
+    tick(40);
+    bisnp_ready_percent = 100;
+    wait_snoops(snoops_total + 12, 200, "BISnps of slices 2 and 7");
+    drain();
+
+    // evictions in every slice against a port that is mostly not ready
+    build_pool(8, 1, 12, 9900);
+    bisnp_ready_percent = 25;
+    pool_traffic(600, 16'h0008, 1'b0);
+    drain();
+    bisnp_ready_percent = 100;
     check_registers();
   endtask
 
@@ -1175,6 +1341,33 @@ module sf_top_tb;
     ack_bound_check = 1'b1;
     drain();
     check_registers();
+
+    // occupancy read while the sweep waits on the host, with lines of every LD in every slice
+    note("occupancy during the power-off sweep");
+    enable(16'hffff);
+    build_pool(8, 2, 8, 2000);
+    for (int stream = 0; stream < 2; stream++)
+      foreach (pool[stream][index])
+        void'(push_item(stream, memory_word(4'(2 * (index % 8) + stream), META_S, pool[stream][index]), 1'b0,
+                        RES_GRANT));
+    drain();
+    check_registers();
+
+    // the held answers outlast the host delay that the power-off bound is given
+    ack_bound_check = 1'b0;
+    host_hold = 1'b1;
+    pm_request = 1'b0;
+    wait_snoops(snoops_total + pool[0].size() + pool[1].size(), 20000, "power-off sweep");
+    expect_register(REG_STATUS, 32'h2, 32'h2);
+    check_registers();
+    release_snoops();
+    host_hold = 1'b0;
+    wait_phase(PHASE_OFF);
+    drain();
+    pm_request = 1'b1;
+    wait_phase(PHASE_ON);
+    ack_bound_check = 1'b1;
+    drain();
   endtask
 
   task automatic test_reset_core();
