@@ -90,6 +90,7 @@ module sf_top
   logic ack_level;
   logic slice_clock_enable;
   logic slice_reset_n;
+  logic slice_rst_n;
   logic clamp_enable;
   logic clamp_enable_next;
   logic alloc_enable;
@@ -437,6 +438,9 @@ module sf_top
     .bist_fail_all(bist_fail_all)
   );
 
+  // the slices are also held in reset, from the first clock edge on, while the core is
+  assign slice_rst_n = slice_reset_n & core_rst_n;
+
   // scan: the top's own chains are stitched after placement
   assign scan_out = {4'b0000, slice_scan_out};
   assign unused_scan_in = scan_in[35:32];
@@ -452,7 +456,7 @@ module sf_top
 
   sf_slice u_slice0 (
     .clk(slice_clk[0]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -530,7 +534,7 @@ module sf_top
 
   sf_slice u_slice1 (
     .clk(slice_clk[1]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -608,7 +612,7 @@ module sf_top
 
   sf_slice u_slice2 (
     .clk(slice_clk[2]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -686,7 +690,7 @@ module sf_top
 
   sf_slice u_slice3 (
     .clk(slice_clk[3]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -764,7 +768,7 @@ module sf_top
 
   sf_slice u_slice4 (
     .clk(slice_clk[4]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -842,7 +846,7 @@ module sf_top
 
   sf_slice u_slice5 (
     .clk(slice_clk[5]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
@@ -920,7 +924,7 @@ module sf_top
 
   sf_slice u_slice6 (
     .clk(slice_clk[6]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
@@ -998,7 +1002,7 @@ module sf_top
 
   sf_slice u_slice7 (
     .clk(slice_clk[7]),
-    .rst_n(slice_reset_n),
+    .rst_n(slice_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),

@@ -17,8 +17,8 @@ module sf_top_tb;
   initial forever #5 clk_pm = ~clk_pm;
 
   // design under test
-  logic rst_core_n = 1'b0;
-  logic rst_pm_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_pm_n = 1'b1;
   logic m2s_req0_valid = 1'b0;
   logic [REQ_W-1:0] m2s_req0_data = '0;
   logic m2s_req0_ready;
@@ -598,6 +598,9 @@ module sf_top_tb;
   endtask
 
   task automatic start();
+    // a falling edge before the first clock edge, so that the asynchronous
+    // resets act at once whatever state the registers start in
+    #(core_period / 8.0);
     rst_core_n = 1'b0;
     rst_pm_n = 1'b0;
     pm_request = 1'b1;
