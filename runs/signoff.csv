@@ -1,0 +1,16 @@
+name,figure,value
+sf_slice,bench_cycles,10699
+sf_slice,bench_lookup_latency_cycles,10
+sf_slice,bench_slice_evictions_per_kcycle,85
+sf_slice,cell_area_um2,5057.63
+sf_slice,core_area_um2,20896.2
+sf_slice,die_area_um2,20896.2
+sf_slice,excepted_endpoints,0
+sf_slice,exceptions,7
+sf_slice,hold_slack_ns,0.013364
+sf_slice,period_ns,1.111
+sf_slice,power_mw,13.7622
+sf_slice,setup_slack_ns,0.099209
+sf_slice,synth_cells,29154
+sf_slice,timed_endpoints,40266
+sf_slice,wire_length_um,264309
