@@ -15,26 +15,30 @@ sequencer and the clamps.
 The pictures are made by `make pictures` from the placed databases of runs r08
 and r09 (RTL of commit 199aec0).
 
-**The design is not signed off.** Both levels are placed at full size, the
-slice is routed to GDS and has had full sign-off runs, and the top has not yet
-been routed. What is closed and what is open is listed below.
+**The design is not signed off.** Both levels are placed at full size. The
+slice is routed to GDS and its last full sign-off run passed 25 checks and
+failed two (gate-level simulation and mutants, both since answered in the RTL
+and the bench, run r10). The top has not yet been routed. What is closed and
+what is open is listed below; figures come from the RTL of commit 199aec0
+unless a run says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), slice | slack >= 0 | +86.0 ps after routing (flow), +104.6 ps in sign-off on the earlier netlist | r08, r04 |
-| hold at FF, slice | slack >= 0 | +12.1 ps after routing | r08 |
+| setup at SS (0.63 V, 100 C), slice | slack >= 0 | +99.2 ps in sign-off (all modes) | r10 |
+| hold at FF, slice | slack >= 0 | +13.4 ps in sign-off (all modes) | r10 |
 | setup at SS, top | slack >= 0 | 0.0 ps worst at placement, ideal clocks | r09 |
 | hold at FF, top | slack >= 0 | not measured: no clock tree yet | open |
-| SLVT share | <= 32% of instances | 0% at both levels (RVT and LVT only) | r08, r09 |
-| static IR drop | <= 3% at 1.25 x storm power (0.6% slice, 1.8% top at storm power) | not measured | open |
+| SLVT share | <= 32% of instances | 0% at both levels (RVT and LVT only) | r10, r09 |
+| static IR drop, slice | 0.6% at storm power (3% at 1.25 x storm power, shared with the top) | 0.509% | r10 |
+| static IR drop, top | 1.8% at storm power | not measured | open |
 | lookup latency, unloaded | <= 12 cycles | 10 cycles (`FIGURE lookup_latency_cycles 10`) | bench `test=latency` |
 | evictions per slice per 1,000 cycles | >= 80 | 85 (`FIGURE slice_evictions_per_kcycle 85`) | bench `test=storm`, r07 |
 | tracker match and hold decision | one cycle | one cycle (edge 5 of the pipeline) | bench `test=replay` |
 | slice outputs through clamps | every output | 840 of 840 in the synthesized top; 31 bypassed after placement repair | `make check-clamps`, open |
 | four-state netlist run through drain, off, on, clear | no top output unknown | RTL reset run only: 0 unknown | `make fourstate-rtl`, open |
-| slice size | 25,000 instances (estimate) | 29,162 cells at synthesis, 31,344 placed | r07, r08 |
+| slice size | 25,000 instances (estimate) | 29,154 cells at synthesis, 33,915 placed after routing | r10 |
 | top size | 15,000 instances (estimate) | 16,721 cells at synthesis, 20,542 placed | r09 |
 
 Figures in this table come from the runs named, recorded in `runs/runs.csv`
@@ -48,15 +52,18 @@ with a short record of each run that decided something.
   model: `signoff run --only lock,design,bench` passes at both levels.
 - Constraints for both levels and every mode; the slice passes sign-off's
   sdc, constrained, exceptions, slack, clocks and electrical checks.
-- Slice flow to GDS: LVS and DRC pass in sign-off.
+- Slice flow to GDS: slack, routing, DRC, LVS, power and IR drop pass in
+  sign-off (run r10).
 
 ## Open
 
 Each open item of sign-off is listed in `signoff/pending` and the known
 misses of the floorplan and scan targets in `flow/pending`.
 
-- Mutants: 23 of 30 caught in the first run (85% needed); better tests for the
-  survivors are in progress.
+- Mutants: the slice's last full run caught 24 of 30 (85% needed) with the
+  bench before its better tests; the top-level draw with the new bench caught
+  27 of 30 and 18 of 20 (run r11).
+- Gate-level simulation of the slice: repeat with the reset fix.
 - The top's scan chains, clock tree, routing, GDS and sign-off run.
 - Power and IR drop at both levels.
 - The slice's scan chains hold about 1,590 flops each against about 1,500.
