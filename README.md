@@ -17,8 +17,8 @@ and r09 (RTL of commit 199aec0).
 
 **The design is not signed off.** Both levels are placed at full size. The
 slice is routed to GDS and its last full sign-off run passed 25 checks and
-failed two (gate-level simulation and mutants, both since answered in the RTL
-and the bench, run r10). The top has not yet been routed. What is closed and
+failed two (gate-level simulation and mutants, run r10). Gate-level
+simulation passes since the reset fix (run r12). The top has not yet been routed. What is closed and
 what is open is listed below; figures come from the RTL of commit 199aec0
 unless a run says otherwise.
 
@@ -63,7 +63,6 @@ misses of the floorplan and scan targets in `flow/pending`.
 - Mutants: the slice's last full run caught 24 of 30 (85% needed) with the
   bench before its better tests; the top-level draw with the new bench caught
   27 of 30 and 18 of 20 (run r11).
-- Gate-level simulation of the slice: repeat with the reset fix.
 - The top's scan chains, clock tree, routing, GDS and sign-off run.
 - Power and IR drop at both levels.
 - The slice's scan chains hold about 1,590 flops each against about 1,500.
