@@ -60,7 +60,9 @@
       "+test=reset_core",
       "+test=reset_pm",
       "+test=bist",
-      "+test=stray"
+      "+test=stray",
+      "+test=held_again",
+      "+test=victim"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -72,7 +72,9 @@
       "+test=reset_core",
       "+test=reset_pm",
       "+test=bist",
-      "+test=stray"
+      "+test=stray",
+      "+test=held_again",
+      "+test=victim"
     ],
     "timescale": "1ns/1ps"
   },

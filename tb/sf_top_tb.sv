@@ -1371,6 +1371,27 @@ module sf_top_tb;
     wait_phase(PHASE_ON);
     ack_bound_check = 1'b1;
     drain();
+
+    // power-off bound with a fast host and one line in every other set of a
+    // slice, where the sweeper's walk over the sets sets the time
+    note("power-off with one line in every other set of slice 3");
+    enable(16'h0001);
+    for (int set = 0; set < SETS; set += 2)
+      void'(push_item(set % 4 / 2, memory_word(0, META_S, line_at(3, set, 3000)), 1'b0, RES_GRANT));
+    drain();
+    host_delay = 40;
+    begin
+      longint start = cycle;
+      longint bound = power_off_bound();
+      pm_request = 1'b0;
+      wait_phase(PHASE_OFF);
+      note($sformatf("power-off took %0d cycles, bound %0d", cycle - start, bound));
+    end
+    drain();
+    host_delay = 400;
+    pm_request = 1'b1;
+    wait_phase(PHASE_ON);
+    drain();
   endtask
 
   task automatic test_reset_core();
@@ -1594,6 +1615,148 @@ module sf_top_tb;
     check_registers();
   endtask
 
+  // the host's next held BISnp for a line, answered after the given delay
+  function automatic bit answer_line(logic [LINE_W-1:0] line, int delay);
+    foreach (held_snoops[index]) begin
+      if (held_snoops[index][BISNP_ADDR_LSB +: LINE_W] == line) begin
+        schedule_answer(held_snoops[index], cycle + delay);
+        held_snoops.delete(index);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Replays that find their line evicted again, placed in replay slots 8 and 9.
+  // The slots fill from 0 in arrival order, so each case first parks requests
+  // to line P behind its own held BISnp. LD 0 at a quota of 1 owns only C, so
+  // A1 replaces C, B1 replaces A and A2 is held again on A's new BISnp.
+  task automatic test_held_again();
+    logic [3:0] owners[8];
+    logic [LINE_W-1:0] parking[8];
+    logic [LINE_W-1:0] lines[8];
+    enable(16'h003f);
+    set_quota(0, 1);
+    settle();
+    for (int slot = 8; slot < 10; slot++) begin
+      int slice;
+      int parked;
+      int parked_tickets[$];
+      int first_tickets[$];
+      int last_ticket;
+      slice = slot - 4;
+      parked = slot - 2;
+      parked_tickets.delete();
+      first_tickets.delete();
+      note($sformatf("replay held again in slot %0d of slice %0d", slot, slice));
+
+      // P and A and B evicted, their BISnps held by the host
+      owners = '{1, 1, 1, 1, 1, 1, 1, 1};
+      fill_set(slice, 60, owners, 30000 + 100 * slot, parking);
+      owners = '{1, 1, 0, 1, 1, 1, 1, 1};
+      fill_set(slice, 150, owners, 30020 + 100 * slot, lines);
+      settle();
+      host_hold = 1'b1;
+      expect_code(0, 2, META_S, line_at(slice, 60, 30050 + 100 * slot), RES_GRANT);
+      expect_code(0, 4, META_S, line_at(slice, 150, 30060 + 100 * slot), RES_GRANT);
+      expect_code(0, 4, META_S, line_at(slice, 150, 30061 + 100 * slot), RES_GRANT);
+      settle();
+      wait_snoops(snoops_total + 3 - held_snoops.size(), 200, "BISnps of P, A and B");
+
+      // P requests in slots 0 and up, then A1, B1 and A2
+      for (int index = 0; index < parked; index++)
+        parked_tickets.push_back(push_item(0, memory_word(1, META_S, parking[0]), 1'b0, RES_GRANT));
+      first_tickets.push_back(push_item(0, memory_word(0, META_S, lines[0]), 1'b0, RES_GRANT));
+      first_tickets.push_back(push_item(0, memory_word(0, META_S, lines[1]), 1'b0, RES_GRANT));
+      last_ticket = push_item(0, memory_word(0, META_A, lines[0]), 1'b0, RES_GRANT);
+      tick(60);
+      if (ticket_done.exists(last_ticket) || ticket_done.exists(parked_tickets[0]))
+        model.fail("a request to a line with a BISnp outstanding was not held");
+
+      // A and B answered: A1 and B1 complete, A2 finds A evicted again, while
+      // requests to other sets of the slice keep its pipeline full
+      for (int index = 0; index < 160; index++)
+        void'(push_item(1, memory_word(3, META_I, line_at(slice, 301 + 2 * (index % 40), 31000 + index)), 1'b0,
+                        RES_GRANT));
+      if (!answer_line(lines[0], 1) || !answer_line(lines[1], 2)) fatal_stop("no BISnp for A or B");
+      wait_tickets(first_tickets, 300, "replays of A1 and B1");
+      tick(60);
+      if (ticket_done.exists(last_ticket)) model.fail("A2 completed while A had a new BISnp outstanding");
+      if (!answer_line(parking[0], 1)) fatal_stop("no BISnp for P");
+
+      // P answered while A's new BISnp is still held, so the requests to P
+      // must not wait on it
+      wait_tickets(parked_tickets, 400, "requests to P while another line's BISnp is held");
+      if (ticket_done.exists(last_ticket)) model.fail("A2 completed while A had a new BISnp outstanding");
+
+      // A answered again, so A2 takes its place and completes
+      host_hold = 1'b0;
+      release_snoops();
+      first_tickets.delete();
+      first_tickets.push_back(last_ticket);
+      wait_tickets(first_tickets, 1000, "A2 after the second BIRsp for A");
+      drain();
+    end
+    set_quota(0, 4096);
+    check_registers();
+  endtask
+
+  // Recently-used bits in one set: a hit sets its way's bit, a victim is the
+  // first way without it, and when every way would have it the others lose it.
+  task automatic test_victim();
+    logic [3:0] owners[8] = '{2, 2, 2, 2, 2, 2, 2, 2};
+    logic [LINE_W-1:0] lines[8];
+    enable(16'h0004);
+    settle();
+    for (int slice = 0; slice < SLICE_COUNT; slice += 7) begin
+      logic [LINE_W-1:0] victims[$];
+      logic [LINE_W-1:0] ways[8];
+      int tag;
+      tag = 40000 + 100 * slice;
+      victims.delete();
+      note($sformatf("recently-used rule in slice %0d", slice));
+      fill_set(slice, 201 + slice, owners, tag, lines);
+      ways = lines;
+      settle();
+      host_hold = 1'b1;
+
+      // after the fill only way 7 is recent, and a hit on way 6 keeps it so
+      expect_code(0, 2, META_S, lines[6], RES_GRANT);
+      expect_code(1, 2, META_S, lines[1], RES_GRANT);
+      expect_code(0, 2, META_A, lines[0], RES_GRANT);
+      for (int miss = 0; miss < 6; miss++) begin
+        logic [LINE_W-1:0] line;
+        int expected;
+        line = line_at(slice, 201 + slice, tag + 50 + miss);
+        if (miss == 2) expect_code(1, 2, META_S, ways[4], RES_GRANT);
+        if (miss == 4) expect_code(0, 2, META_S, ways[7], RES_GRANT);
+        expect_code(miss % 2, 2, META_S, line, RES_GRANT);
+        settle();
+        wait_snoops(snoops_total + victims.size() + 1 - held_snoops.size(), 200, "BISnp of a victim");
+        victims.push_back(held_snoops[$][BISNP_ADDR_LSB +: LINE_W]);
+
+        // victims by way: 2, 3, then 5 after the hit on 4, which makes every
+        // way recent and leaves only 5, then 0, and 1 and 2 after the hit on 7
+        case (miss)
+          0: expected = 2;
+          1: expected = 3;
+          2: expected = 5;
+          3: expected = 0;
+          4: expected = 1;
+          default: expected = 2;
+        endcase
+        if (victims[$] != ways[expected])
+          model.fail($sformatf("victim %h in set %0d of slice %0d, expected way %0d (%h)", victims[$],
+                               201 + slice, slice, expected, ways[expected]));
+        for (int way = 0; way < WAYS; way++) if (ways[way] == victims[$]) ways[way] = line;
+      end
+      host_hold = 1'b0;
+      release_snoops();
+      drain();
+    end
+    check_registers();
+  endtask
+
   function automatic void note(string text);
     $display("cycle %0d: %s", cycle, text);
   endfunction
@@ -1613,8 +1776,8 @@ module sf_top_tb;
 
   // one process for each test keeps the generated code of each small
   event started;
-  string tests[10] = '{"latency", "storm", "hash", "replay", "config", "stray", "power", "reset_core",
-                       "reset_pm", "bist"};
+  string tests[12] = '{"latency", "storm", "hash", "replay", "config", "stray", "power", "reset_core",
+                       "reset_pm", "bist", "held_again", "victim"};
 
   initial begin
     if ($test$plusargs("debug")) model.debug = 1'b1;
@@ -1635,5 +1798,7 @@ module sf_top_tb;
   initial begin @(started); if (test_name == "reset_core") begin test_reset_core(); finish_run(); end end
   initial begin @(started); if (test_name == "reset_pm") begin test_reset_pm(); finish_run(); end end
   initial begin @(started); if (test_name == "bist") begin test_bist(); finish_run(); end end
+  initial begin @(started); if (test_name == "held_again") begin test_held_again(); finish_run(); end end
+  initial begin @(started); if (test_name == "victim") begin test_victim(); finish_run(); end end
 
 endmodule
