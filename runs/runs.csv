@@ -11,3 +11,4 @@ r09,2026-12-20,199aec0,sf_top,placement,20542,2753,79.6,0.0,0,,,,16721 cells at 
 r10,2026-12-20,199aec0,sf_slice,signoff,33915,5058,51.5,99.2,0,13.4,0,0,full sign-off: 25 passed; gatesim and mutants failed; IR drop 0.509%
 r11,2026-12-20,0b1dad7,sf_top,mutants,,,,,,,,,sign-off --only bench,mutants after the better tests: 27 of 30 and 18 of 20 caught
 r12,2026-12-20,df2eafa,sf_slice,gatesim,,,,,,,,,signoff --only gatesim after the reset fix: 20 of 20 runs pass on the synthesized and final netlists from random and all-ones starts
+r13,2026-12-20,63c5036,both,mutants,,,,,,,,,better tests for the slice draw: slice 28 of 30 and 18 of 20; top 27 of 30 and 18 of 20

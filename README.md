@@ -49,7 +49,9 @@ with a short record of each run that decided something.
 - Specification (`doc/`), review table with findings R1 to R15 and S1 to S6,
   and the protocol models (`make model`), which pass with every rule on.
 - RTL of both levels and the self-checking testbench with its reference
-  model: `signoff run --only lock,design,bench` passes at both levels.
+  model: `signoff run --only lock,design,bench,mutants` passes at both levels
+  (mutants 28 of 30 and 18 of 20 at the slice, 27 of 30 and 18 of 20 at the
+  top, run r13).
 - Constraints for both levels and every mode; the slice passes sign-off's
   sdc, constrained, exceptions, slack, clocks and electrical checks.
 - Slice flow to GDS: slack, routing, DRC, LVS, power and IR drop pass in
@@ -57,16 +59,16 @@ with a short record of each run that decided something.
 
 ## Open
 
-Each open item of sign-off is listed in `signoff/pending` and the known
-misses of the floorplan and scan targets in `flow/pending`.
+Open sign-off items are listed in `signoff/pending` while there are any, and
+the known misses of the floorplan and scan targets in `flow/pending`.
 
-- Mutants: the slice's last full run caught 24 of 30 (85% needed) with the
-  bench before its better tests; the top-level draw with the new bench caught
-  27 of 30 and 18 of 20 (run r11).
 - The top's scan chains, clock tree, routing, GDS and sign-off run.
 - Power and IR drop at both levels.
 - The slice's scan chains hold about 1,590 flops each against about 1,500.
 - The final-netlist four-state run and flat timing across the hierarchy.
+- The power-off bound in the specification, ceil(V/36) x (H+10) + 2,048
+  cycles, does not count the sweeper's few cycles for each occupied set; with a
+  line in every set and a fast host it may be exceeded. Not simulated.
 
 ## Using it
 
