@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
   }
   # the twin has more pins, so the instance is made anew under its own name
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach pin [$inst getITerms] {
     if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
@@ -32,15 +33,25 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   incr swapped
 }
 
-# a flop that is left without a twin would break the chains
+# a flop that is left without a twin would break the chains, except the
+# reset synchronizers' flops with an asynchronous clear, which no scan flop
+# of the kit has; test mode bypasses those synchronizers
+set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQN} $master]} {
+    incr kept
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
     error "[$inst getName] ($master) has no scan twin"
   }
 }
 global_connect
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $kept asynchronous-clear flops left out"

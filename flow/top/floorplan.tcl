@@ -34,6 +34,16 @@ set die_width [snap [expr {2 * $edge_x + 3 * $slice_pitch + $slice_width}] 0.054
 set lower_y $edge_y
 set spine_low [expr {$lower_y + $slice_depth}]
 set upper_y [snap [expr {$spine_low + $spine_depth}] $row_height]
+
+# The slices' M3 pins are only 37 nm deep, and the router reaches them from an M4 track that
+# crosses them. The upper row is raised to the next place where a track lies as far inside its
+# pins as in the mirrored lower row.
+set m4_offset 0.012
+set m4_pitch 0.048
+set lower_track [expr {$m4_offset + floor(($spine_low - $m4_offset) / $m4_pitch) * $m4_pitch}]
+set pin_inset [expr {$spine_low - $lower_track}]
+set upper_y [expr {$m4_offset - $pin_inset + ceil(($upper_y + $pin_inset - $m4_offset) / $m4_pitch - 1e-6) * $m4_pitch}]
+set upper_y [expr {round($upper_y * 1000) / 1000.0}]
 set die_height [snap [expr {$upper_y + $slice_depth + $edge_y}] $row_height]
 set core_margin 1.08
 

@@ -16,5 +16,7 @@ tapcell -distance 25 \
 
 source flow/top/power.tcl
 
+source flow/common/scan_swap.tcl
+
 write_db $::env(RESULTS)/2_floorplan.odb
 write_def $::env(RESULTS)/2_floorplan.def

@@ -7,6 +7,10 @@ source flow/top/place.tcl
 
 set start [clock seconds]
 global_placement -timing_driven -virtual_cts -density $place_density
+
+# chains follow the first placement, then the placer takes up the new nets
+source flow/common/scan_stitch.tcl
+global_placement -incremental -timing_driven -virtual_cts -density $place_density
 puts "global placement: [expr {[clock seconds] - $start}] s"
 write_db $::env(RESULTS)/3_1_global_place.odb
 
