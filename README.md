@@ -20,8 +20,8 @@ and have had a full sign-off run. The slice's passed 25 checks and failed
 two, gate-level simulation and mutants (run r10), which pass since in runs of
 those checks alone (r12, r13). The top's failed slack in shift mode and one
 crossing, and its DRC had not finished (run r14). What is closed and
-what is open is listed below; figures come from the RTL of commit 199aec0
-unless a run says otherwise.
+what is open is listed below. Each figure names its run, and
+`runs/runs.csv` gives the commit that each run built.
 
 ## Targets
 
