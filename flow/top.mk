@@ -33,7 +33,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/place.png
 top-picture: $(TOP)/place.png
 
-$(TOP)/synth.stamp: $$(SLICE_LIB) FORCE
+$(TOP)/synth.stamp: $$(SLICE_LIB) $$(SLICE_LEF) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(VTS) $(DONT_USE))
 
 $(TOP)/synth/synth.v: export SYNTH_DIR := $(TOP)/synth

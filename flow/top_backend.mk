@@ -42,7 +42,7 @@ top-final: top-route top-gds
 	python3 scripts/check_clamps.py $(TOP)/final/sf_top.v
 
 # slice view with open pins
-$(TOP)/slice_view.stamp: FORCE
+$(TOP)/slice_view.stamp: $(TOP_SLICE_VIEWS)/sf_slice.lef FORCE
 	$(call stamp,$(TOP_SLICE_VIEWS)/sf_slice.lef $(TECH_LEF) flow/top/slice_view.py,M3=M5)
 
 $(TOP_SLICE_LEF): $(TOP)/slice_view.stamp

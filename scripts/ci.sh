@@ -32,7 +32,7 @@ step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,d
 step slice-flow make ci-flow
 step slice-equiv make equiv-slice
 step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_global_place.def --out build/ci/early_slice
-step top-synth make slice-abstract top-synth
+step top-synth make TOP_SLICE_VIEWS=build/sf_slice/abstract slice-abstract top-synth
 step top-early signoff run signoff/sf_top.toml -D slice_views=build/sf_slice/abstract -D top_slice_lef=build/sf_slice/abstract/sf_slice.lef --early build/sf_top/synth/synth.v --out build/ci/early_top
 
 echo "ci steps failed:${failures:- none}"
