@@ -29,8 +29,8 @@ clamps                         0 bypassed outputs in the final netlist (``make c
    FAIL  crossings    10 of 11 items passed   (reset/rst_core_n, slices_off)
 
 DRC of the merged GDS was still running (92 of 439 windows after 49
-minutes) when this record was written, and levels, goals, faults and record
-had not printed.
+minutes) when this record was written, and was then stopped unfinished; levels, goals, faults and record
+never printed.
 
 Diagnosis:
 
