@@ -4,7 +4,7 @@
 SIM ?= poppy
 FOURSTATE_THREADS ?= 2
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODEL_FILES = $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODEL_FILES = $(foreach group,SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(CELL_MODELS)/asap7sc7p5t_$(group).v)
 
 run_fourstate = $(SIM) sim --threads $(FOURSTATE_THREADS) --seed 1 --top $(1) $(3) \
   $(foreach model,$(CELL_MODEL_FILES),-v $(model)) > $(2) 2>&1
