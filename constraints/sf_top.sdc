@@ -66,11 +66,24 @@ set_output_delay {*}$pm_outside -min 0 [get_ports pm_slice_on_ack]
 # when the flow times them at full speed. test_mode and scan_en take the same budget, which
 # only the flow uses, because every sign-off mode holds them.
 set test_budget [expr {int(ceil(0.2 * $core_period))}]
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max $test_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $test_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+# The top's chain 35 holds the clk_pm registers and shifts on clk_pm, so its ports are timed there.
+set pm_test_budget [expr {int(ceil(0.2 * $pm_period))}]
+set_input_delay {*}$pm_outside -max $pm_test_budget [get_ports {scan_in[35]}]
+set_input_delay {*}$pm_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$pm_outside -max $pm_test_budget [get_ports {scan_out[35]}]
+set_output_delay {*}$pm_outside -min 0 [get_ports {scan_out[35]}]
 
 # static test controls
 # test_mode and scan_en are held by case analysis in every sign-off mode. The flow's own runs
