@@ -27,8 +27,8 @@ step() {
 }
 
 step lock signoff lock
-step slice-function signoff run signoff/sf_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench,mutants} -j 12 --out build/ci/signoff_slice
-step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} -j 12 --out build/ci/signoff_top
+step slice-function signoff run signoff/sf_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench,mutants,coverage} -j 12 --out build/ci/signoff_slice
+step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,mutants,coverage} -j 12 --out build/ci/signoff_top
 step slice-flow make ci-flow
 step slice-equiv make equiv-slice
 step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_global_place.def --out build/ci/early_slice
