@@ -91,13 +91,6 @@ from = ["u_pm_if.request*", "u_pm_if.sampled*"]
 reason = "pm_slice_on_req level and its first-sample flag, registered on clk_pm and held for many clk_core cycles, each through a two-flop synchronizer in the sequencer"
 
 [[crossing]]
-scheme = "other"
-from = ["u_pm_if.pm_slice_on_ack*"]
-to = ["scan_out[35]"]
-modes = ["func", "slices_off", "bist"]
-reason = "last flop of the clk_pm scan chain; scan_out[35] is read only in shift, and the crossing bound of the constraints covers it in the other modes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_seq.ack_level*"]
 reason = "acknowledgement level into clk_pm through the two-flop synchronizer of the power-manager interface"
