@@ -11,8 +11,9 @@ Interface chapter, and sizes, budgets and the floorplan in the Specification.
 Hand-off views
 --------------
 
-Both levels are signed off on their own, the slice first. The Makefile builds
-every view below under build/. None of them is kept in the repository.
+Both levels are signed off on their own, the slice first. ``make handoff``
+builds every view below from the checkout and collects them, with a list of
+their checksums, under build/handoff/. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ every view below under build/. None of them is kept in the repository.
      - abstract of the whole block
      - the slice abstract is also handed over for reuse
    * - Liberty
-     - slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V)
-     - slow and fast
+     - slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V)
+     - slow, typical and fast
      - each corner written in a session of its own, from an SDC without
        driving cells
    * - netlist
@@ -46,11 +47,12 @@ every view below under build/. None of them is kept in the repository.
    * - SDC
      - func, shift, bist
      - func, slices_off, shift, bist
-     - the sign-off constraints, in ps and fF
+     - the sign-off constraints, in ps and fF, written by the timer on the
+       routed layout with the port budgets resolved to its clock arrival
    * - UPF
-     - \
+     - one domain on the switched rail
      - both domains and the clamps as isolation
-     - no switch cell, no level shifter, no retention
+     - no switch cell, no level shifter, no retention (``power/``)
 
 The SRAM views are typical only, so SRAM timing and power in every view are
 estimates.
@@ -71,11 +73,13 @@ VDD_SF is switched by the board regulator, so the block contains no power
 switch. The block's static IR budget is split between its two levels as the
 Specification gives. The chip's own grid and package drop come on top of it.
 
-Every one of the 840 slice outputs passes a clamp (``sf_clamp``, a kit AND2 or
-OR2 cell on VDD) in the top before it reaches top logic. The clamps stand in the
-spine at each slice's pin edge and are driven by the sequencer. A closed clamp
-holds the value that the output has in slice reset. ``test_mode`` forces every
-clamp open. Slice inputs need no isolation because their drivers are on VDD.
+Every one of the 840 slice outputs passes a clamp (``sf_clamp``, a kit AND2
+cell on VDD) in the top before it reaches top logic. The clamps stand in the
+spine at each slice's pin edge and are driven by the sequencer through a kit OR2
+that ``test_mode`` forces high, so scan opens every clamp. A closed clamp holds
+its output low. That is each output's value in slice reset except ``idle``, so
+a slice behind a closed clamp reads as busy. Slice inputs need no isolation
+because their drivers are on VDD.
 
 Each slice keeps a 12 x 12 um corner at the west end of its pin edge clear of
 cells and of M1 to M4 for the ESD power clamp of VDD_SF. The kit has no such
@@ -218,6 +222,8 @@ Known limits
   every SRAM each cycle and draw several times the storm's SRAM power (estimate
   in the Specification), and they are not covered.
 * SRAM timing and power rest on the kit's typical-only view and are estimates.
+* No tool of the flow reads the UPF whole (the router's reader takes only a
+  subset of its commands), and it has not been checked against the netlist.
 * Sign-off does not judge the UPF, whether every output is clamped, or
   behaviour and leakage with a domain off. A four-state simulation of the final
   netlist covers the behaviour through drain, power-off, traffic with the
