@@ -441,13 +441,42 @@ both ``mc_res*_ready`` held high:
      - 512 clk_core cycles and 4 clk_pm cycles, and no earlier than 1,024
        clk_core cycles after a clk_core reset ends
    * - power-off
-     - ceil(V / 36) x (H + 10) + 2,048 clk_core cycles and 4 clk_pm cycles,
-       where V is the largest count of valid entries in one slice when the
-       request falls and H is the host's longest BIRsp delay in cycles
+     - max(N + H + 10, ceil(V / 36) x (H + 10) + 288) + V + 5,760 clk_core
+       cycles and 4 clk_pm cycles, where V is the largest count of valid
+       entries in one slice and N the count in all slices when the request
+       falls, and H is the host's longest BIRsp delay in cycles
 
-The power-off bound takes the sweeper to win its bank at least every second
-cycle against lookups. A full slice (V = 4,096) with H = 400 gives 48,788
-cycles, about 54 us.
+All eight slices share the one BISnp port, which sends one BISnp a cycle, so
+with a fast host the port sets the pace and the sweep takes about N cycles.
+With a slow host the 36 tracker entries of the fullest slice set it instead,
+because an entry is allocated again H + 10 cycles after its last allocation,
+and the first round of entries of every slice waits up to 288 cycles at the
+port. The sweeper's own cycles are added in full, because they overlap these
+waits only in part. A set visit takes 3 cycles, an occupied set adds 1 for its
+write-back, and each valid entry adds 1 for its tracker entry. The bound takes
+the sweeper to win its bank at least every second cycle against lookups and to
+wait at most 5 cycles on the set interlock, which gives 9 cycles a set and 2
+more for an occupied set. The remaining 128 cycles cover the sequencer's own
+steps and the results still in flight when the request ports are held. A full
+filter (V = 4,096, N = 32,768) gives 56,884 cycles (about 63 us) with H = 400
+and 42,638 cycles (about 47 us) with H = 4.
+
+``make power-off-bound`` fills the filter and measures the power-off time
+against this bound, with the request ports idle during the sweep:
+
+================================ ====== ====== ===== ========== ========
+fill                             V      N      H     measured   bound
+================================ ====== ====== ===== ========== ========
+every slice full                 4,096  32,768 4     32,824     42,675
+every slice full                 4,096  32,768 278   33,219     43,013
+every slice full                 4,096  32,768 400   47,122     56,921
+one slice full                   4,096  4,096  4     6,196      14,003
+one line in every set            512    4,096  4     4,155      10,419
+================================ ====== ====== ===== ========== ========
+
+The measured and bound figures count the 4 clk_pm cycles as 37 clk_core
+cycles. The allowances for lost bank cycles and the set interlock are derived
+from the RTL and not measured, because no lookups run during these sweeps.
 
 Floorplan
 ---------

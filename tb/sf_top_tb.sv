@@ -426,13 +426,19 @@ module sf_top_tb;
   end
 
   function automatic longint power_off_bound();
-    int largest = 0;
+    longint largest = 0;
+    longint total = 0;
+    longint port_pace;
+    longint tracker_pace;
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      int valid = 0;
+      longint valid = 0;
       for (int ld = 0; ld < LD_COUNT; ld++) valid += model.count[slice][ld];
+      total += valid;
       if (valid > largest) largest = valid;
     end
-    return ((largest + TRACKER_DEPTH - 1) / TRACKER_DEPTH) * (host_delay + 10) + 2048;
+    port_pace = total + host_delay + 10;
+    tracker_pace = ((largest + TRACKER_DEPTH - 1) / TRACKER_DEPTH) * (host_delay + 10) + 288;
+    return (port_pace > tracker_pace ? port_pace : tracker_pace) + largest + 5760;
   endfunction
 
   function automatic void check_ack_bound(string step);
