@@ -8,3 +8,7 @@ CELL_MODEL_FILES = $(foreach group,SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101 AO_RVT
 
 run_fourstate = $(SIM) sim --threads $(FOURSTATE_THREADS) --seed 1 --top $(1) $(3) \
   $(foreach model,$(CELL_MODEL_FILES),-v $(model)) > $(2) 2>&1
+
+# gate-level run, kit models given: run_fourstate_netlist BENCH LOG FILES MODELS
+run_fourstate_netlist = $(SIM) sim --threads $(FOURSTATE_THREADS) --seed 1 -nospecify --timescale 1ns/1ps --top $(1) $(3) \
+  $(foreach model,$(4),-v $(model)) > $(2) 2>&1
