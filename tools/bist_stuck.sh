@@ -21,6 +21,8 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
   echo "$model"
   echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "-v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+  echo "-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "-v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   echo tb/sf_ref_model.sv
   echo tb/sf_top_tb.sv
 } > "$work/files.f"
