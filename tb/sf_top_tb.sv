@@ -981,18 +981,27 @@ module sf_top_tb;
     set_quota(0, 4096);
 
     // a waiting grant of A and a later eviction of A on the other stream
-    note("a waiting grant and an eviction of its line");
-    for (int way = 0; way < 7; way++) expect_code(way % 2, 1, META_S, line_at(5, 210, 8800 + way), RES_GRANT);
+    note("a waiting grant and an eviction of its line, in every slice and on both streams");
     set_quota(5, 1);
-    settle();
-    res_ready_hold[0] = 1'b1;
-    tick();
-    void'(push(0, memory_word(5, META_S, line_at(5, 210, 8810))));
-    tick(30);
-    void'(push(1, memory_word(5, META_S, line_at(5, 210, 8811))));
-    tick(150);
-    res_ready_hold[0] = 1'b0;
-    drain();
+    host_delay = 40;
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        int set = 210 + stream;
+        for (int way = 0; way < 7; way++)
+          expect_code(way % 2, 1, META_S, line_at(slice, set, 8800 + way), RES_GRANT);
+        settle();
+        res_ready_hold[stream] = 1'b1;
+        tick();
+        void'(push(stream, memory_word(5, META_S, line_at(slice, set, 8810))));
+        tick(30);
+        void'(push(1 - stream, memory_word(5, META_S, line_at(slice, set, 8811))));
+        tick(60);
+        res_ready_hold[stream] = 1'b0;
+        drain();
+        expect_code(stream, 5, META_I, line_at(slice, set, 8811), RES_GRANT);
+      end
+    end
+    host_delay = 400;
     set_quota(5, 4096);
 
     // mixed traffic with backpressure
@@ -1633,28 +1642,34 @@ module sf_top_tb;
     return 1'b0;
   endfunction
 
-  // Replays that find their line evicted again, placed in replay slots 8 and 9.
-  // The slots fill from 0 in arrival order, so each case first parks requests
-  // to line P behind its own held BISnp. LD 0 at a quota of 1 owns only C, so
-  // A1 replaces C, B1 replaces A and A2 is held again on A's new BISnp.
+  // Replays that find their line evicted again. The slots fill from 0 in
+  // arrival order, so each case first parks requests to line P behind its own
+  // held BISnp, then A1 and B1, more requests to P, and A2. LD 0 at a quota of
+  // 1 owns only C, so A1 replaces C, B1 replaces A and A2 is held again on A's
+  // new BISnp. B's BIRsp comes one to four cycles after A's, while A1 is still
+  // on its way to the hold decision, so B1 is ready first and replays ahead of A2.
   task automatic test_held_again();
+    int first_slots[3] = '{6, 7, 7};
+    int last_slots[3] = '{8, 9, 10};
+    int b_delays[3] = '{1, 1, 4};
     logic [3:0] owners[8];
     logic [LINE_W-1:0] parking[8];
     logic [LINE_W-1:0] lines[8];
     enable(16'h003f);
     set_quota(0, 1);
     settle();
-    for (int slot = 8; slot < 10; slot++) begin
+    for (int index = 0; index < 3; index++) begin
+      int slot;
       int slice;
-      int parked;
       int parked_tickets[$];
       int first_tickets[$];
       int last_ticket;
+      slot = last_slots[index];
       slice = slot - 4;
-      parked = slot - 2;
       parked_tickets.delete();
       first_tickets.delete();
-      note($sformatf("replay held again in slot %0d of slice %0d", slot, slice));
+      note($sformatf("replay held again in slot %0d of slice %0d, A1 in slot %0d, B answered after A by %0d",
+                     slot, slice, first_slots[index], b_delays[index]));
 
       // P and A and B evicted, their BISnps held by the host
       owners = '{1, 1, 1, 1, 1, 1, 1, 1};
@@ -1669,11 +1684,13 @@ module sf_top_tb;
       settle();
       wait_snoops(snoops_total + 3 - held_snoops.size(), 200, "BISnps of P, A and B");
 
-      // P requests in slots 0 and up, then A1, B1 and A2
-      for (int index = 0; index < parked; index++)
+      // P requests in slots 0 and up, A1, B1, P again up to A2's slot, then A2
+      for (int parked = 0; parked < first_slots[index]; parked++)
         parked_tickets.push_back(push_item(0, memory_word(1, META_S, parking[0]), 1'b0, RES_GRANT));
       first_tickets.push_back(push_item(0, memory_word(0, META_S, lines[0]), 1'b0, RES_GRANT));
       first_tickets.push_back(push_item(0, memory_word(0, META_S, lines[1]), 1'b0, RES_GRANT));
+      for (int parked = first_slots[index] + 2; parked < slot; parked++)
+        parked_tickets.push_back(push_item(0, memory_word(1, META_S, parking[0]), 1'b0, RES_GRANT));
       last_ticket = push_item(0, memory_word(0, META_A, lines[0]), 1'b0, RES_GRANT);
       tick(60);
       if (ticket_done.exists(last_ticket) || ticket_done.exists(parked_tickets[0]))
@@ -1681,10 +1698,10 @@ module sf_top_tb;
 
       // A and B answered: A1 and B1 complete, A2 finds A evicted again, while
       // requests to other sets of the slice keep its pipeline full
-      for (int index = 0; index < 160; index++)
-        void'(push_item(1, memory_word(3, META_I, line_at(slice, 301 + 2 * (index % 40), 31000 + index)), 1'b0,
+      for (int other = 0; other < 160; other++)
+        void'(push_item(1, memory_word(3, META_I, line_at(slice, 301 + 2 * (other % 40), 31000 + other)), 1'b0,
                         RES_GRANT));
-      if (!answer_line(lines[0], 1) || !answer_line(lines[1], 2)) fatal_stop("no BISnp for A or B");
+      if (!answer_line(lines[0], 1) || !answer_line(lines[1], 1 + b_delays[index])) fatal_stop("no BISnp for A or B");
       wait_tickets(first_tickets, 300, "replays of A1 and B1");
       tick(60);
       if (ticket_done.exists(last_ticket)) model.fail("A2 completed while A had a new BISnp outstanding");
@@ -1707,11 +1724,62 @@ module sf_top_tb;
     check_registers();
   endtask
 
-  // Recently-used bits in one set: a hit sets its way's bit, a victim is the
-  // first way without it, and when every way would have it the others lose it.
+  // Victim choice: an LD just below its quota takes an invalid way, and in one
+  // set a hit sets its way's recently-used bit, a victim is the first way
+  // without it, and when every way would have it the others lose it.
   task automatic test_victim();
     logic [3:0] owners[8] = '{2, 2, 2, 2, 2, 2, 2, 2};
     logic [LINE_W-1:0] lines[8];
+
+    // An LD at its quota of 2 gives up one line and at once asks for a new
+    // line in a set with an invalid way. Being below its quota again, it must
+    // take the invalid way, so no BISnp is sent. Zero to three other lookups
+    // come between the two, in every slice at once and for every LD.
+    note("allocation right after a drop below the quota");
+    enable(16'hffff);
+    for (int ld = 0; ld < LD_COUNT; ld++) set_quota(ld, 2);
+    settle();
+    for (int round = 0; round < 4 * LD_COUNT; round++) begin
+      int between;
+      int tag;
+      int snoops;
+      logic [3:0] owner[SLICE_COUNT];
+      logic [LINE_W-1:0] dropped[SLICE_COUNT];
+      logic [LINE_W-1:0] kept[SLICE_COUNT];
+      logic [LINE_W-1:0] added[SLICE_COUNT];
+      between = round % 4;
+      tag = 42000 + 10 * round;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        owner[slice] = 4'(round / 4 + slice);
+        dropped[slice] = line_at(slice, 230, tag);
+        kept[slice] = line_at(slice, 231, tag);
+        added[slice] = line_at(slice, 231, tag + 1);
+        void'(push_item(0, memory_word(owner[slice], META_S, dropped[slice]), 1'b0, RES_GRANT));
+        void'(push_item(1, memory_word(owner[slice], META_S, kept[slice]), 1'b0, RES_GRANT));
+      end
+      settle();
+      snoops = snoops_total;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(push_item(0, memory_word(owner[slice], META_I, dropped[slice]), 1'b0, RES_GRANT));
+        for (int other = 0; other < between; other++)
+          void'(push_item(0, memory_word(~owner[slice], META_I, line_at(slice, 232 + other, tag)), 1'b0, RES_GRANT));
+        void'(push_item(0, memory_word(owner[slice], META_S, added[slice]), 1'b0, RES_GRANT));
+      end
+      settle();
+      tick(20);
+      if (snoops_total != snoops)
+        model.fail($sformatf("%0d BISnps from allocations below the quota, %0d lookups between",
+                             snoops_total - snoops, between));
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(push_item(slice % 2, memory_word(owner[slice], META_I, kept[slice]), 1'b0, RES_GRANT));
+        void'(push_item(slice % 2, memory_word(owner[slice], META_I, added[slice]), 1'b0, RES_GRANT));
+      end
+      settle();
+    end
+    for (int ld = 0; ld < LD_COUNT; ld++) set_quota(ld, 4096);
+    check_registers();
+
+    // recently-used rule
     enable(16'h0004);
     settle();
     for (int slice = 0; slice < SLICE_COUNT; slice += 7) begin
