@@ -151,8 +151,17 @@ FORCE:
 include flow/top.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include scripts/bound.mk
+
+# every level from the checkout to GDS and the hand-off views, then the sign-off command at each
+# level and the project's own checks on the final netlists
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # continuous integration: sign-off function checks, the slice flow through
 # global placement with equivalence and target checks, and the early checks
@@ -171,3 +180,11 @@ pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(SLICE_LEF)" \
 	  DEF_FILE=$(TOP)/3_place.def IMAGE=doc/images/sf_top.png \
 	  openroad -threads $(THREADS) -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture_doc.log 2>&1
+
+# the routed block for the README, with the signal wires below the power mesh
+.PHONY: picture-routed
+picture-routed: $(TOP)/final/sf_top.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" \
+	  DEF_FILE=$(TOP)/final/sf_top.def IMAGE=doc/images/sf_top_routed.png RESOLUTION=0.9 SHOW_WIRES=1 \
+	  openroad -threads $(THREADS) -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1

@@ -5,12 +5,24 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF_FILE)
 
 # cells, slices and pins
-# Every wire layer is hidden, because M8 and M9 cover the whole die.
+# The power mesh on M8 and M9 covers the whole die, so it is always hidden. A routed layout
+# shows its signal wires on the layers below.
+set hidden {M8 M9 V7 V8}
+if {![info exists ::env(SHOW_WIRES)] || !$::env(SHOW_WIRES)} {
+  lappend hidden M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.5 {*}$options $::env(IMAGE)
+set resolution 0.5
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)
+if {[info exists ::env(SHOW_WIRES)] && $::env(SHOW_WIRES)} {
+  exit
+}
 
 # the spine alone, at a finer scale
 set block [ord::get_db_block]

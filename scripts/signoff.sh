@@ -1,0 +1,51 @@
+#!/bin/bash
+# builds both levels, runs the sign-off command at each and the project's own checks on the
+# final netlists, keeps going after a failure, and prints one closing line
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+out=build/signoff_run
+mkdir -p $out
+
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+  grep -h '^SIGNOFF \|^FIGURE \|^check_\|^scan: \|^fourstate: \|^flat\|^sram\|^power_bound: ' "$log" | sed 's/^/   /' || true
+}
+
+jobs=${SIGNOFF_JOBS:-6}
+
+step build make handoff
+step slice-signoff signoff run signoff/sf_slice.toml -j $jobs --out build/signoff/sf_slice
+step top-signoff signoff run signoff/sf_top.toml -j $jobs --out build/signoff/sf_top
+step clamps make check-clamps CLAMP_NETLIST=build/sf_top/final/sf_top.v
+step vt-share make check-vt VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def
+step utilization make check-util UTIL_DEF=build/sf_slice/final/sf_slice.def
+step fourstate-reset make fourstate-rtl
+step fourstate-power-rtl make fourstate-power-rtl
+step fourstate-netlist make fourstate-netlist
+step scan-slice make scan-shift-slice
+step scan-top make scan-shift-top
+step flat-timing make flat-timing
+step sram-power make sram-power
+step power-off-bound make power-off-bound
+step bist-stuck make bist-stuck
+
+echo "signoff steps failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
