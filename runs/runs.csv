@@ -13,3 +13,5 @@ r11,2026-12-20,0b1dad7,sf_top,mutants,,,,,,,,,sign-off --only bench,mutants afte
 r12,2026-12-20,df2eafa,sf_slice,gatesim,,,,,,,,,signoff --only gatesim after the reset fix: 20 of 20 runs pass on the synthesized and final netlists from random and all-ones starts
 r13,2026-12-20,63c5036,both,mutants,,,,,,,,,better tests for the slice draw: slice 28 of 30 and 18 of 20; top 27 of 30 and 18 of 20
 r14,2026-12-20,b7c8c1e,sf_top,route+signoff,23783,,,65.6,0,14.7,0,0,full sign-off: slack fails in shift (clk_pm chain ports) and crossings (reset bypass); IR VDD 0.26% VDD_SF 1.55%; DRC unfinished
+r15,2026-12-20,8add935,sf_slice,route+signoff,33915,5057.6,51.5,99.2,0,13.4,0,0,full sign-off PASS (27 checks); same layout and figures as r10; mutants 28 of 30 and 18 of 20
+r16,2026-12-20,8add935,sf_top,route+signoff,22813,3243.6,,47.6,0,11.2,0,0,full sign-off PASS (29 checks) with levels; IR VDD 0.38% VDD_SF 1.55% VSS 0.88%; own four-state run: scan_out unknown in functional modes
