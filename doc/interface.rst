@@ -39,7 +39,7 @@ pm_slice_on_ack    out   1      level acknowledgement, clk_pm
 test_mode          in    1      test mode: clock gates on, clamps open
 scan_en            in    1      scan shift enable
 scan_in            in    36     scan chain inputs (32 in the slices, 4 in the top)
-scan_out           out   36     scan chain outputs
+scan_out           out   36     scan chain outputs, low while test_mode is low
 ================== ===== ====== =========================================
 
 Request word

@@ -556,7 +556,10 @@ near each slice are balanced against the routed slice's insertion delay, taken
 from its Liberty view, and flat timing across both levels checks the result.
 ``clk_pm`` has a small tree of its own in ``sf_pm_if`` at the west end. In shift
 both clock ports carry the 100 MHz shift clock, ``test_mode`` forces every clock
-gate on, and ``scan_en`` is buffered as a tree.
+gate on, and ``scan_en`` is buffered as a tree. Chains end on registers that
+have no reset, so every scan output passes an AND2 with ``test_mode`` (in the
+clamp for the slices' chains, after stitching for the top's own) and reads low
+in the functional modes.
 
 Sizes and margins
 -----------------

@@ -39,7 +39,7 @@ module sf_clamp
   output logic occupancy_nonzero
 );
 
-  localparam int WIDTH = 4 + 1 + 1 + SRES_W + 1 + SBISNP_W + 1 + 1 + 1 + 1 + SRAM_COUNT + 1 + QUOTA_W + 1;
+  localparam int WIDTH = 1 + 1 + SRES_W + 1 + SBISNP_W + 1 + 1 + 1 + 1 + SRAM_COUNT + 1 + QUOTA_W + 1;
 
   logic enable;
   logic open;
@@ -64,7 +64,6 @@ module sf_clamp
   );
 
   assign slice_side = {
-    slice_scan_out,
     slice_req_ready,
     slice_res_valid,
     slice_res_data,
@@ -80,7 +79,17 @@ module sf_clamp
     slice_occupancy_nonzero
   };
 
-  // every output is held low while the slice rail may be off
+  // Scan outputs are held low outside test mode, because the chains end on registers without a
+  // reset, which would otherwise show as unknown at the block's ports.
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_gate
+    AND2x2_ASAP7_75t_R u_and (
+      .A(slice_scan_out[chain]),
+      .B(test_mode),
+      .Y(scan_out[chain])
+    );
+  end
+
+  // every other output is held low while the slice rail may be off
   for (genvar index = 0; index < WIDTH; index++) begin : g_gate
     AND2x2_ASAP7_75t_R u_and (
       .A(slice_side[index]),
@@ -90,7 +99,6 @@ module sf_clamp
   end
 
   assign {
-    scan_out,
     req_ready,
     res_valid,
     res_data,

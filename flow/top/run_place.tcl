@@ -10,6 +10,26 @@ global_placement -timing_driven -virtual_cts -density $place_density
 
 # chains follow the first placement, then the placer takes up the new nets
 source flow/common/scan_stitch.tcl
+
+# The top's chains end on registers without a reset, so each scan output passes an AND2 with
+# test_mode in place of its buffer, and reads low in the functional modes.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[[$block findBTerm test_mode] getNet] getName]
+dict for {clock chains} $scan_chains {
+  foreach chain $chains {
+    set buffer [$block findInst scan_out_buffer_$chain]
+    set chain_end [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] x y
+    odb::dbInst_destroy $buffer
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect [$block findNet $test_mode_net]
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
 global_placement -incremental -timing_driven -virtual_cts -density $place_density
 puts "global placement: [expr {[clock seconds] - $start}] s"
 write_db $::env(RESULTS)/3_1_global_place.odb
