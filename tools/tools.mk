@@ -1,6 +1,6 @@
 # synthesis, place and route, simulation and equivalence commands
 
-THREADS ?= 6
+THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_init -exit
