@@ -9,7 +9,7 @@ TOP := $(BUILD)/sf_top
 TOP_RTL ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/sf_top.sdc
 TOP_TCL := flow/common/load.tcl flow/common/report.tcl $(wildcard flow/top/*.tcl)
-TOP_THREADS := 4
+TOP_THREADS := 6
 SLICE_LEF ?= $(SLICE)/abstract/sf_slice.lef
 SLICE_LIB ?= $(SLICE)/abstract/sf_slice_ss.lib
 
