@@ -8,6 +8,9 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 CLAMP_GATE = re.compile(r"(AND2|OR2)x\w+_ASAP7_75t_\w+")
+BUFFER = re.compile(r"(BUF|HB)\w+_ASAP7_75t_\w+")
+INVERTER = re.compile(r"INV\w+_ASAP7_75t_\w+")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 
 
 class Unreadable(Exception):
@@ -81,7 +84,7 @@ def bits_of(tokens, widths):
 
 def read_netlist(path, top):
     """Instances as (cell, name, {pin: [bits]}), and the top's output port bits."""
-    widths, outputs, instances, assigns = {}, [], [], []
+    widths, outputs, inputs, instances, assigns = {}, [], [], [], []
     for statement in statements(module_body(tokens_of(path), top)):
         if statement[0] in DECLARATIONS:
             words = statement[1:]
@@ -98,6 +101,8 @@ def read_netlist(path, top):
                     widths[name] = span
                 if statement[0] == "output":
                     outputs += bits_of([name], widths)
+                if statement[0] == "input":
+                    inputs += bits_of([name], widths)
             continue
         if statement[0] == "assign":
             equal = statement.index("=")
@@ -127,7 +132,7 @@ def read_netlist(path, top):
             pins[pin] = bits_of(rest[index + 3:end], widths)
             index = end + 1
         instances.append((cell, name.lstrip("\\"), pins))
-    return instances, outputs, assigns
+    return instances, outputs, inputs, assigns
 
 
 def slice_outputs(path):
@@ -155,7 +160,7 @@ def main():
 
     try:
         outputs = slice_outputs(args.slice_ports)
-        instances, top_outputs, assigns = read_netlist(args.netlist, args.top)
+        instances, top_outputs, top_inputs, assigns = read_netlist(args.netlist, args.top)
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print(f"check_clamps: cannot read the design: {error}")
         return 2
@@ -171,6 +176,37 @@ def main():
     for _, right in assigns:
         for bit in right:
             loads[bit].append(("assign", bit, ""))
+
+    # drivers of every net bit, to trace a clamp's enable back through buffers
+    drivers = {}
+    pins_of = {}
+    for cell, name, pins in instances:
+        pins_of[name] = pins
+        for pin, bits in pins.items():
+            if pin in OUTPUT_PINS:
+                for bit in bits:
+                    drivers[bit] = (cell, name, pin)
+    for left, right in assigns:
+        for target, source in zip(left, right):
+            drivers[target] = ("assign", source, "")
+
+    def enable_root(bit):
+        inverted = False
+        for _ in range(64):
+            if bit in top_inputs:
+                return f"port {bit}", inverted
+            if bit not in drivers:
+                return f"undriven {bit}", inverted
+            cell, name, pin = drivers[bit]
+            if cell == "assign":
+                bit = name
+                continue
+            if BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell):
+                inverted ^= bool(INVERTER.fullmatch(cell))
+                bit = pins_of[name]["A"][0]
+                continue
+            return f"{name}/{pin}", inverted
+        return f"a chain of over 64 buffers at {bit}", inverted
 
     slices = {name: pins for cell, name, pins in instances if cell == "sf_slice"}
     expected = {f"u_slice{index}" for index in range(args.slices)}
@@ -201,6 +237,20 @@ def main():
                 cell, load, load_pin = others[0]
                 if not (CLAMP_GATE.fullmatch(cell) and load.startswith(f"u_clamp{index}.")):
                     violations.append(f"{pin} drives {load}/{load_pin} ({cell}), not a clamp gate of u_clamp{index}")
+                    continue
+
+                # the gate's other input must be the clamp's enable, or test_mode for a scan output
+                enable_pins = [other for other in pins_of[load] if other not in OUTPUT_PINS and other != load_pin]
+                if len(enable_pins) != 1 or len(pins_of[load][enable_pins[0]]) != 1:
+                    violations.append(f"{pin}: clamp gate {load} has no single enable input")
+                    continue
+                root, inverted = enable_root(pins_of[load][enable_pins[0]][0])
+                allowed = {f"u_clamp{index}.u_open/Y"}
+                if port == "scan_out":
+                    allowed.add("port test_mode")
+                if root not in allowed or inverted:
+                    violations.append(f"{pin}: clamp gate {load} is enabled by {root}{' inverted' if inverted else ''}, "
+                                      f"not by {' or '.join(sorted(allowed))}")
 
     print(f"check_clamps: {args.netlist}: {len(slices)} slices, {checked} output bits checked, "
           f"{len(violations)} violations")

@@ -1,4 +1,5 @@
 .PHONY: check-clamps check-vt check-util fourstate-rtl bist-stuck
+.PHONY: check-clamps-bad check-vt-bad check-util-bad
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad scan-shift-bad-sim
 
 BUILD ?= build
@@ -12,7 +13,7 @@ CLAMP_NETLIST ?= $(BUILD)/sf_top/synth/synth.v
 VT_TOP ?= $(BUILD)/sf_top/3_place.def
 VT_SLICE ?= $(BUILD)/sf_slice/3_place.def
 UTIL_DEF ?= $(BUILD)/sf_slice/3_place.def
-UTIL_TOLERANCE ?=
+UTIL_TOLERANCE ?= 3
 KIT_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
@@ -24,6 +25,25 @@ check-vt:
 
 check-util:
 	python3 scripts/check_utilization.py $(UTIL_DEF) --lef $(KIT_LEFS) $(if $(UTIL_TOLERANCE),--tolerance $(UTIL_TOLERANCE))
+
+# Each must fail: a copy of the input with one clamp's enable tied high, every
+# slice cell swapped to SLVT, or the slice's die ten times as wide.
+CASES := $(BUILD)/cases
+
+check-clamps-bad:
+	@mkdir -p $(CASES)
+	sed -f tests/cases/clamp_open_netlist.sed $(CLAMP_NETLIST) > $(CASES)/open_clamp.v
+	python3 scripts/check_clamps.py $(CASES)/open_clamp.v
+
+check-vt-bad:
+	@mkdir -p $(CASES)
+	sed -f tests/cases/vt_all_slvt.sed $(VT_SLICE) > $(CASES)/slice_slvt.def
+	python3 scripts/check_vt_share.py --top $(VT_TOP) --slice $(CASES)/slice_slvt.def
+
+check-util-bad:
+	@mkdir -p $(CASES)
+	sed -f tests/cases/util_wide_die.sed $(UTIL_DEF) > $(CASES)/slice_wide.def
+	python3 scripts/check_utilization.py $(CASES)/slice_wide.def --lef $(KIT_LEFS) --tolerance $(UTIL_TOLERANCE)
 
 # no control output of sf_top unknown after reset, on the RTL
 FOURSTATE := $(BUILD)/fourstate

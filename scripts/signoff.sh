@@ -28,6 +28,11 @@ step() {
   grep -h '^SIGNOFF \|^FIGURE \|^check_\|^scan: \|^fourstate: \|^flat\|^sram\|^power_bound: ' "$log" | sed 's/^/   /' || true
 }
 
+# a check's bad input must make it fail
+must_fail() {
+  ! "$@"
+}
+
 jobs=${SIGNOFF_JOBS:-6}
 
 step build make handoff
@@ -45,6 +50,13 @@ step flat-timing make flat-timing
 step sram-power make sram-power
 step power-off-bound make power-off-bound
 step bist-stuck make bist-stuck
+final="CLAMP_NETLIST=build/sf_top/final/sf_top.v VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def UTIL_DEF=build/sf_slice/final/sf_slice.def"
+for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shift-bad-sim \
+  fourstate-open-clamp-rtl power-off-bound-short; do
+  step $bad must_fail make $bad $final
+done
+step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
+step sram-power-bad must_fail make sram-power SRAM_NETLIST=tests/cases/sram_power_no_macro.v
 
 echo "signoff steps failed:${failures:- none}"
 echo "$passed passed, $failed failed"
