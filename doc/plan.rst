@@ -461,6 +461,14 @@ steps and the results still in flight when the request ports are held. A full
 filter (V = 4,096, N = 32,768) gives 56,884 cycles (about 63 us) with H = 400
 and 42,638 cycles (about 47 us) with H = 4.
 
+When the request ports are idle, ``s2m_bisnp_ready`` is high and only one
+slice holds valid entries, too few to fill its tracker, neither the BISnp port
+nor the tracker holds the sweeper back. The acknowledgement then falls within
+that slice's sweeper cycles, plus H + 10 cycles for the BIRsp of its last
+entry, 128 cycles and 4 clk_pm cycles. With one line in every other set of one
+slice and H = 40, this is 3 x 512 + 256 + 256 + 50 + 128 = 2,226 clk_core
+cycles and 4 clk_pm cycles, which the testbench's power run checks.
+
 ``make power-off-bound`` fills the filter and measures the power-off time
 against this bound, with the request ports idle during the sweep:
 

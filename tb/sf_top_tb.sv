@@ -134,6 +134,7 @@ module sf_top_tb;
   bit pm_request = 1'b1;
   logic ack_seen = 1'bx;
   realtime request_edge_time = 0.0;
+  realtime ack_edge_time = 0.0;
   longint request_edge_bound = 0;
   bit ack_bound_check = 1'b0;
   bit ack_stable_check = 1'b0;
@@ -412,6 +413,7 @@ module sf_top_tb;
         model.fail("pm_slice_on_ack fell without a power-off");
       end
     end
+    if (pm_slice_on_ack !== ack_seen) ack_edge_time = $realtime;
     ack_seen = pm_slice_on_ack;
     if (model.phase == PHASE_ON && !pm_slice_on_req && !pm_request) begin
       request_edge_time = $realtime;
@@ -439,6 +441,19 @@ module sf_top_tb;
     port_pace = total + host_delay + 10;
     tracker_pace = ((largest + TRACKER_DEPTH - 1) / TRACKER_DEPTH) * (host_delay + 10) + 288;
     return (port_pace > tracker_pace ? port_pace : tracker_pace) + largest + 5760;
+  endfunction
+
+  // sweeper's walk of the slowest slice
+  // Only a sweep that never waits on lookups, the BISnp port or a full tracker
+  // keeps to this, so it is checked with the request ports idle and one slice filled.
+  function automatic longint sweep_walk_bound();
+    longint walk[SLICE_COUNT] = '{default: 3 * SETS};
+    longint slowest = 0;
+    foreach (model.sets[index])
+      if (model.sets[index].tracked > 0) walk[index / SETS] += 1 + model.sets[index].tracked;
+    foreach (walk[slice])
+      if (walk[slice] > slowest) slowest = walk[slice];
+    return slowest + host_delay + 10 + 128;
   endfunction
 
   function automatic void check_ack_bound(string step);
@@ -1398,9 +1413,14 @@ module sf_top_tb;
     begin
       longint start = cycle;
       longint bound = power_off_bound();
+      longint walk_bound = sweep_walk_bound();
+      realtime limit = walk_bound * core_period + 40.0;
       pm_request = 1'b0;
       wait_phase(PHASE_OFF);
-      note($sformatf("power-off took %0d cycles, bound %0d", cycle - start, bound));
+      note($sformatf("power-off took %0d cycles, bound %0d, walk bound %0d", cycle - start, bound, walk_bound));
+      if (ack_edge_time - request_edge_time > limit)
+        model.fail($sformatf("power-off acknowledgement after %0.1f ns, the sweeper's walk allows %0.1f ns",
+                             ack_edge_time - request_edge_time, limit));
     end
     drain();
     host_delay = 400;
