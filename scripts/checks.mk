@@ -56,6 +56,17 @@ fourstate-rtl:
 	@grep '^fourstate: ' $(FOURSTATE)/rtl.log
 	@grep -q '^fourstate: .*, 0 unknown$$' $(FOURSTATE)/rtl.log
 
+# must fail: the acknowledgement register without its reset
+.PHONY: fourstate-rtl-bad
+fourstate-rtl-bad:
+	@mkdir -p $(FOURSTATE)/ack_no_reset
+	sed -f tests/cases/ack_no_reset.sed rtl/sf_pm_if.sv > $(FOURSTATE)/ack_no_reset/sf_pm_if.sv
+	@! cmp -s rtl/sf_pm_if.sv $(FOURSTATE)/ack_no_reset/sf_pm_if.sv || (echo "the edit matched nothing"; exit 1)
+	$(call run_fourstate,sf_top_reset_tb,$(FOURSTATE)/ack_no_reset/rtl.log,$(filter-out rtl/sf_pm_if.sv,$(FOURSTATE_RTL)) \
+	  $(FOURSTATE)/ack_no_reset/sf_pm_if.sv tests/fourstate/sf_top_reset_tb.sv) || true
+	@grep '^fourstate: ' $(FOURSTATE)/ack_no_reset/rtl.log
+	@grep -q '^fourstate: .*, 0 unknown$$' $(FOURSTATE)/ack_no_reset/rtl.log
+
 # BIST reports exactly the SRAM with a stuck cell (design review, R2)
 bist-stuck:
 	sh tools/bist_stuck.sh
