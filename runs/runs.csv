@@ -15,3 +15,7 @@ r13,2026-12-20,63c5036,both,mutants,,,,,,,,,better tests for the slice draw: sli
 r14,2026-12-20,b7c8c1e,sf_top,route+signoff,23783,,,65.6,0,14.7,0,0,full sign-off: slack fails in shift (clk_pm chain ports) and crossings (reset bypass); IR VDD 0.26% VDD_SF 1.55%; DRC unfinished
 r15,2026-12-20,8add935,sf_slice,route+signoff,33915,5057.6,51.5,99.2,0,13.4,0,0,full sign-off PASS (27 checks); same layout and figures as r10; mutants 28 of 30 and 18 of 20
 r16,2026-12-20,8add935,sf_top,route+signoff,22813,3243.6,,47.6,0,11.2,0,0,full sign-off PASS (29 checks) with levels; IR VDD 0.38% VDD_SF 1.55% VSS 0.88%; own four-state run: scan_out unknown in functional modes
+r17,2026-12-20,df43f49,sf_slice,signoff,33915,5057.6,51.5,99.2,0,13.4,0,0,full sign-off PASS (27 checks) repeated after the scan output gates; layout and figures as r15; mutants 28 of 30 and 17 of 20
+r18,2026-12-20,df43f49,sf_top,route+signoff,23555,3290.5,,69.0,0,14.9,0,0,full sign-off PASS (29 checks) with levels on r17; IR VDD 0.22% VDD_SF 1.55% VSS 0.88%; scan outputs gated
+r19,2026-12-20,df43f49,both,own checks,,,,,,,,,scan shift 36 chains; four-state final netlists 0 unknown; flat timing +63.2 ps setup SS and +13.3 ps hold FF; clamps 840 of 840; SLVT 0%; SRAM 2.73 mW a macro
+r20,2026-12-20,2a62f62,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in 24 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 18 of 20
