@@ -128,8 +128,8 @@ their plusargs.
      - Every SRAM clock passes its own clock gate, enabled by the chip enable.
        Sign-off's 2.69 pJ per clocked cycle is then above the requirements'
        2.0 mW per every-cycle access, so no macro power is added.
-     - storm (activity), signoff: power, ir (both levels), SRAM power against
-       the requirements' figure in the run record
+     - storm (activity), signoff: power, ir (both levels), ``make sram-power``
+       against the requirements' figure (2.73 mW a macro, run r19)
    * - R11
      - The pipeline had registers at edges 1 to 12, so results reached the
        port in cycle 12, exactly at the limit.
