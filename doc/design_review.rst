@@ -43,7 +43,8 @@ their plusargs.
        only in the cycle after its read.
      - hash (eviction and overwrite), bist (passes on the clean model),
        ``make bist-stuck`` (reports exactly the SRAM with a stuck cell),
-       ``make fourstate-rtl``; the four-state run of the final netlist is open
+       ``make fourstate-rtl``, ``make fourstate-netlist`` (final netlists, run
+       r19)
    * - R3
      - 32 tracker entries, each living about 408 cycles, sustain 32 / 408 = 78
        evictions per 1,000 cycles per slice in the storm, under the target of
