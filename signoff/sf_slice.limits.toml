@@ -19,3 +19,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at 53% utilization (cells, taps and SRAMs) of the frozen RTL, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 20300

@@ -63,3 +63,8 @@ min = 80
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 12
+
+# eight slices at 53% utilization, channels of at most 12 um and the 50 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 210000
