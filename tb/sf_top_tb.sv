@@ -1544,6 +1544,9 @@ module sf_top_tb;
     check_registers();
   endtask
 
+  realtime march_from_ns;
+  bit march_window_printed = 1'b0;
+
   task automatic run_bist(logic [63:0] failing);
     logic [31:0] value;
     longint start;
@@ -1551,6 +1554,7 @@ module sf_top_tb;
     ticket = push_item(0, config_word(CFG_WRITE, REG_BIST, 1), 1'b1, RES_CFG_ACK);
     wait_ticket(ticket);
     model.bist_window = 1'b1;
+    march_from_ns = $realtime;
     build_pool(8, 1, 4, 1700);
     pool_traffic(200, 16'h0003, 1'b0);
     start = cycle;
@@ -1559,6 +1563,13 @@ module sf_top_tb;
       read_register(REG_BIST, value);
       if (cycle - start > 60000) fatal_stop("BIST never finished");
     end while (value[1] !== 1'b1);
+
+    // the window of the first march and its clear, for the power of every SRAM busy
+    if (!march_window_printed) begin
+      $display("FIGURE march_from_ns %0d", longint'(march_from_ns));
+      $display("FIGURE march_to_ns %0d", longint'($realtime));
+      march_window_printed = 1'b1;
+    end
     drain();
     model.bist_window = 1'b0;
     $display("BIST register %h", value);

@@ -1,0 +1,8 @@
+include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_layout.toml"]
+name = "sf_slice-march"
+
+# power and IR drop with every SRAM busy each cycle: the first BIST march and the clear after it
+[power]
+workload = "test=bist"
+from_ns = "march_from_ns"
+to_ns = "march_to_ns"
