@@ -306,7 +306,7 @@ ports reopen, and ``pm_slice_on_ack`` falls.
 
 Power-on starts when ``pm_slice_on_req`` rises while the slices are off. The
 slice clocks start with the reset held, the reset is released, the clamps open,
-and every slice clears its sets (256 cycles). Both request ports are then held
+and every slice clears its sets (2,048 cycles, one SRAM a cycle). Both request ports are then held
 not ready until every untracked answer has been accepted at a result port, so
 that results for one line keep their order. Requests return to the slices and
 ``pm_slice_on_ack`` rises.

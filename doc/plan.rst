@@ -407,7 +407,8 @@ Power-on, when the request rises with the slices off:
    cycles.
 #. The slice reset is released, and the clamps open once the slice outputs
    hold their reset values.
-#. Every slice clears its sets (``clear_start``, 256 cycles).
+#. Every slice clears its sets (``clear_start``, 2,048 cycles). The eight
+   SRAMs take turns at each row, so that one SRAM is written in a cycle.
 #. Both request ports are held not ready until every untracked answer has been
    accepted at a result port.
 #. Requests return to the slices and the acknowledgement rises.
@@ -419,7 +420,8 @@ and zero occupancy:
 #. Occupancy and every tracker are checked again (``occupancy_nonzero``,
    ``idle``). If either is not clear, BIST is refused and the ports reopen.
 #. Requests go to the top's untracked answer and the ports reopen.
-#. The march runs in every slice, and then the clear.
+#. The march runs in every slice, and then the clear. The eight SRAMs take
+   turns at each row, so the march takes 20,480 cycles.
 #. Both request ports are held not ready until every untracked answer has been
    accepted, and requests return to the slices.
 
@@ -438,7 +440,7 @@ both ``mc_res*_ready`` held high:
    * - sequence
      - bound from the request edge to the acknowledgement edge
    * - power-on
-     - 512 clk_core cycles and 4 clk_pm cycles, and no earlier than 1,024
+     - 2,304 clk_core cycles and 4 clk_pm cycles, and no earlier than 1,024
        clk_core cycles after a clk_core reset ends
    * - power-off
      - max(N + H + 10, ceil(V / 36) x (H + 10) + 288) + V + 5,760 clk_core

@@ -10,6 +10,7 @@ module sf_bist
   output logic bist_enable,
   output logic bist_write,
   output logic [7:0] bist_row,
+  output logic [2:0] bist_sram,
   output logic bist_value,
   output logic bist_capture,
   input  logic [2*SET_DATA_W-1:0] read_words,
@@ -29,18 +30,22 @@ module sf_bist
   logic running;
   logic flushing;
   logic [2:0] element;
-  logic [7:0] step;
+  logic [10:0] step;
   logic write_phase;
   logic [2:0] flush_count;
   logic step_done;
   logic [2:0] read_pipe;
   logic [2:0] expect_pipe;
+  logic [8:0] sram_pipe;
 
-  // a downward element walks the rows with the step count inverted
+  // A downward element walks the rows with the step count inverted. The eight SRAMs
+  // take turns at each row, so that one SRAM is clocked in a cycle and the march
+  // draws no more than the eviction storm.
   assign bist_active = running | flushing;
   assign bist_enable = running;
   assign bist_write = write_phase;
-  assign bist_row = DOWNWARD[element] ? ~step : step;
+  assign bist_row = DOWNWARD[element] ? ~step[10:3] : step[10:3];
+  assign bist_sram = step[2:0];
   assign bist_value = write_phase ? WRITE_VALUE[element] : READ_VALUE[element];
   assign step_done = write_phase | ~HAS_WRITE[element];
 
@@ -63,7 +68,7 @@ module sf_bist
     end else if (running) begin
       if (step_done) begin
         step <= step + 1'b1;
-        if (step == 8'hff) begin
+        if (step == 11'h7ff) begin
           if (element == 3'(ELEMENTS - 1)) begin
             running <= 1'b0;
             flushing <= 1'b1;
@@ -98,6 +103,7 @@ module sf_bist
 
   always_ff @(posedge clk) begin
     expect_pipe <= {expect_pipe[1:0], READ_VALUE[element]};
+    sram_pipe <= {sram_pipe[5:0], step[2:0]};
   end
 
   assign bist_capture = read_pipe[1];
@@ -106,7 +112,8 @@ module sf_bist
     for (int sram = 0; sram < SRAM_COUNT; sram++) begin
       if (!rst_n || bist_start) begin
         bist_fail[sram] <= 1'b0;
-      end else if (read_pipe[2] && (read_words[sram*64 +: 64] != {64{expect_pipe[2]}})) begin
+      end else if (read_pipe[2] && (sram_pipe[8:6] == 3'(sram)) &&
+                   (read_words[sram*64 +: 64] != {64{expect_pipe[2]}})) begin
         bist_fail[sram] <= 1'b1;
       end
     end

@@ -78,10 +78,12 @@ module sf_slice
   logic sweep_port_grant;
   logic clear_write;
   logic [7:0] clear_row;
+  logic [2:0] clear_sram;
   logic bist_active;
   logic bist_enable;
   logic bist_write;
   logic [7:0] bist_row;
+  logic [2:0] bist_sram;
   logic bist_value;
   logic bist_capture;
   logic [SET_DATA_W-1:0] bank_data [2];
@@ -183,10 +185,12 @@ module sf_slice
     .sweep_grant(sweep_port_grant),
     .clear_write(clear_write),
     .clear_row(clear_row),
+    .clear_sram(clear_sram),
     .bist_active(bist_active),
     .bist_enable(bist_enable),
     .bist_write(bist_write),
     .bist_row(bist_row),
+    .bist_sram(bist_sram),
     .bist_value(bist_value),
     .bist_capture(bist_capture),
     .bank_data(bank_data),
@@ -312,6 +316,7 @@ module sf_slice
     .replay_empty(replay_empty),
     .clear_write(clear_write),
     .clear_row(clear_row),
+    .clear_sram(clear_sram),
     .sweep_done(sweep_done),
     .clear_done(clear_done)
   );
@@ -324,6 +329,7 @@ module sf_slice
     .bist_enable(bist_enable),
     .bist_write(bist_write),
     .bist_row(bist_row),
+    .bist_sram(bist_sram),
     .bist_value(bist_value),
     .bist_capture(bist_capture),
     .read_words(read_words),

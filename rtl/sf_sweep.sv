@@ -32,6 +32,7 @@ module sf_sweep
   // clear
   output logic clear_write,
   output logic [7:0] clear_row,
+  output logic [2:0] clear_sram,
 
   output logic sweep_done,
   output logic clear_done
@@ -57,6 +58,7 @@ module sf_sweep
   logic [WAYS-1:0] next_way;
   logic set_busy;
   logic last_set;
+  logic [10:0] clear_step;
 
   // an older lookup to this set has not written back
   always_comb begin
@@ -104,7 +106,7 @@ module sf_sweep
       state <= IDLE;
       set <= '0;
       way_valid <= '0;
-      clear_row <= '0;
+      clear_step <= '0;
       sweep_done <= 1'b0;
       clear_done <= 1'b0;
     end else begin
@@ -112,7 +114,7 @@ module sf_sweep
         IDLE: begin
           if (clear_start) begin
             state <= CLEAR;
-            clear_row <= '0;
+            clear_step <= '0;
             clear_done <= 1'b0;
             sweep_done <= 1'b0;
           end else if (sweep_start) begin
@@ -166,8 +168,8 @@ module sf_sweep
           end
         end
         CLEAR: begin
-          clear_row <= clear_row + 1'b1;
-          if (clear_row == '1) begin
+          clear_step <= clear_step + 1'b1;
+          if (clear_step == '1) begin
             state <= IDLE;
             clear_done <= 1'b1;
           end
@@ -179,7 +181,10 @@ module sf_sweep
     end
   end
 
+  // the eight SRAMs take turns, so that one SRAM is written in a cycle
   assign clear_write = state == CLEAR;
+  assign clear_row = clear_step[10:3];
+  assign clear_sram = clear_step[2:0];
 
   always_ff @(posedge clk) begin
     if (state == CAPTURE) begin

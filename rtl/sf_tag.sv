@@ -27,12 +27,14 @@ module sf_tag
   output logic sweep_grant,
   input  logic clear_write,
   input  logic [7:0] clear_row,
+  input  logic [2:0] clear_sram,
 
   // BIST
   input  logic bist_active,
   input  logic bist_enable,
   input  logic bist_write,
   input  logic [7:0] bist_row,
+  input  logic [2:0] bist_sram,
   input  logic bist_value,
   input  logic bist_capture,
 
@@ -109,11 +111,11 @@ module sf_tag
         port_write[bank] <= 1'b0;
         port_lookup[bank] <= 1'b0;
       end else if (bist_active) begin
-        port_enable[bank] <= {4{bist_enable}};
+        port_enable[bank] <= (bist_enable && (bist_sram[2] == bank[0])) ? 4'b0001 << bist_sram[1:0] : 4'b0000;
         port_write[bank] <= bist_write;
         port_lookup[bank] <= 1'b0;
       end else if (clear_write) begin
-        port_enable[bank] <= 4'b1111;
+        port_enable[bank] <= (clear_sram[2] == bank[0]) ? 4'b0001 << clear_sram[1:0] : 4'b0000;
         port_write[bank] <= 1'b1;
         port_lookup[bank] <= 1'b0;
       end else if (write_valid && (write_set[0] == bank[0])) begin

@@ -133,6 +133,7 @@ module sf_top_tb;
   // power manager side
   bit pm_request = 1'b1;
   logic ack_seen = 1'bx;
+  int ack_settle = 0;
   realtime request_edge_time = 0.0;
   realtime ack_edge_time = 0.0;
   longint request_edge_bound = 0;
@@ -385,7 +386,7 @@ module sf_top_tb;
         model.request_fell();
       end
       if (pm_request && model.phase == PHASE_OFF) begin
-        request_edge_bound = 512;
+        request_edge_bound = 2304;
         model.request_rose();
       end
     end
@@ -393,6 +394,14 @@ module sf_top_tb;
     if (checks_on && rst_pm_n && $isunknown(pm_slice_on_ack)) model.fail("pm_slice_on_ack unknown");
     if (ack_stable_check && pm_slice_on_ack !== ack_expected)
       model.fail($sformatf("pm_slice_on_ack changed to %b", pm_slice_on_ack));
+
+    // after a clk_core reset the acknowledgement falls within three clk_pm cycles
+    if (ack_settle > 0) begin
+      ack_settle--;
+      if (ack_settle == 0 && pm_slice_on_ack !== 1'b0)
+        model.fail("pm_slice_on_ack still high three clk_pm cycles after a clk_core reset");
+      ack_seen = pm_slice_on_ack;
+    end
     if (pm_slice_on_ack === 1'b1 && ack_seen === 1'b0) ack_rises++;
     if (pm_slice_on_ack === 1'b0 && ack_seen === 1'b1) ack_falls++;
     if (pm_slice_on_ack === 1'b1 && ack_seen !== 1'b1) begin
@@ -422,7 +431,7 @@ module sf_top_tb;
     end
     if (model.phase == PHASE_OFF && pm_slice_on_req && pm_request && rst_core_n && !in_reset) begin
       request_edge_time = $realtime;
-      request_edge_bound = 512;
+      request_edge_bound = 2304;
       model.request_rose();
     end
   end
@@ -580,9 +589,9 @@ module sf_top_tb;
     model.reset_all(cycle);
     if (pm_request) model.phase = PHASE_GOING_ON;
     request_edge_time = $realtime;
-    request_edge_bound = 1024 + 512;
+    request_edge_bound = 2304;
     in_reset = 1'b0;
-    ack_seen = 1'b0;
+    ack_settle = 3;
   endtask
 
   task automatic pm_reset(int low_cycles);
@@ -633,7 +642,7 @@ module sf_top_tb;
     model.reset_all(cycle);
     model.phase = PHASE_GOING_ON;
     request_edge_time = $realtime;
-    request_edge_bound = 1024 + 512;
+    request_edge_bound = 2304;
     in_reset = 1'b0;
     tick(4);
     checks_on = 1'b1;
