@@ -7,12 +7,12 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 model=${SRAM_MODEL:-tests/cases/fakeram_256x64_stuck.sv}
-work=${BUILD_DIR:-build/tests/bist_stuck}
+work=${BUILD_DIR:-build/tests/bist_stuck}/slice${STUCK_SLICE:-5}_sram${STUCK_SRAM:-3}
 mkdir -p "$work"
 
-# slice 5, SRAM 3: bit 5 x 8 + 3 of the BIST_FAIL registers
-slice=5
-sram=3
+# one SRAM of each bank: slice 5, SRAM 3 (bit 5 x 8 + 3 of the BIST_FAIL registers), or as given
+slice=${STUCK_SLICE:-5}
+sram=${STUCK_SRAM:-3}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 {
