@@ -13,7 +13,7 @@ CLAMP_NETLIST ?= $(BUILD)/sf_top/synth/synth.v
 VT_TOP ?= $(BUILD)/sf_top/3_place.def
 VT_SLICE ?= $(BUILD)/sf_slice/3_place.def
 UTIL_DEF ?= $(BUILD)/sf_slice/3_place.def
-UTIL_TOLERANCE ?= 3
+UTIL_TOLERANCE ?= 1
 KIT_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
@@ -70,6 +70,7 @@ fourstate-rtl-bad:
 # BIST reports exactly the SRAM with a stuck cell (design review, R2)
 bist-stuck:
 	sh tools/bist_stuck.sh
+	STUCK_SLICE=2 STUCK_SRAM=6 sh tools/bist_stuck.sh
 
 # scan shift through every chain of the final netlists
 SCAN := $(BUILD)/scan
