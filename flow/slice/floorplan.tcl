@@ -1,10 +1,10 @@
-# outline of 2117 sites by 677 rows (114.318 x 182.79 um, 1.6:1), pins on the
-# south edge. The core of 20,900 um2 holds the srams (5,618 um2) and about
-# 5,450 um2 of cells after routing at 53%.
+# outline of 2083 sites by 667 rows (112.482 x 180.09 um, 1.6:1), pins on the
+# south edge. The 20,258 um2 hold the srams, taps and cells of the frozen RTL
+# (about 10,760 um2 after routing, run r17) at 53%.
 set site_width 0.054
 set row_height 0.27
-set width [expr {2117 * $site_width}]
-set height [expr {677 * $row_height}]
+set width [expr {2083 * $site_width}]
+set height [expr {667 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
