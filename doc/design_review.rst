@@ -3,22 +3,28 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each
 row below is a case that failed in the plan, with its severity, the change now
-built into the design (or the reason for none), and the bench run, model run or
-physical check that covers it. Rows R1 to R15 come from the first review, and
-S1 to S6 from a second review of the revised plan. A serious finding gives a
-wrong result, an untracked or lost line, a hang or a missed target. A moderate
-one removes a margin or leaves something unchecked. Bench runs are named by
-their plusargs.
+built into the design (or the reason for none), and the test or run that covers
+it now. Rows R1 to R15 come from the first review, and S1 to S6 from a second
+review of the revised plan. A serious finding gives a wrong result, an untracked
+or lost line, a hang or a missed target. A moderate one removes a margin or
+leaves something unchecked.
+
+Bench tests are named by their plusarg (test=NAME). Every one of them ran in the
+sign-off runs r17 (slice) and r18 (top), on the RTL and on the synthesized and
+final netlists. The protocol models run by ``make model``, outside CI, and the
+project's own checks on the final netlists make up run r19. A row reads covered
+where the named tests and runs do all that the review asked, and otherwise says
+what is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 32 8 27 28
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - R1
      - Slice and set were both XOR folds of the whole line address, and since
        9 is a multiple of 3 the slice was a function of the set. Lines 0x0 and
@@ -28,8 +34,10 @@ their plusargs.
      - The tag is a[42:18]. The slice is a[8:6] XOR a 3-bit fold of the tag
        and the set is a[17:9] XOR a 9-bit fold of it, so each field inverts on
        its own.
-     - hash (a sweep of a[17:6] under several tags maps to distinct slice
-       and set), storm (BISnp addresses equal the evicted lines)
+     - test=hash (a[17:6] swept under five tags, every line at its own slice and
+       set and rebuilt from them, and the lines 0x0 and 0x8040), and every bench
+       run, whose reference model checks each BISnp address against the evicted
+       line (runs r17 and r18). Covered.
    * - R2
      - The kit's SRAM model ORs a write into the old word. A replaced victim
        way held the old tag ORed with the new one, the clear left every entry
@@ -41,10 +49,12 @@ their plusargs.
        at start and an unknown output when not read, is used in every
        simulation and as the macro's model in sign-off. Read data is captured
        only in the cycle after its read.
-     - hash (eviction and overwrite), bist (passes on the clean model),
-       ``make bist-stuck`` (reports exactly the SRAM with a stuck cell),
-       ``make fourstate-rtl``, ``make fourstate-netlist`` (final netlists, run
-       r19)
+     - test=hash (ways replaced past the eighth line and looked up again),
+       test=bist on the clean model (runs r17 and r18), ``make bist-stuck``
+       (exactly the SRAM with a stuck cell is reported),
+       ``make fourstate-netlist`` (drain, power-off, traffic with the slices
+       off, power-up, clear and lookups after it, no top output unknown) (run
+       r19). The project's model is the macro's model in sign-off. Covered.
    * - R3
      - 32 tracker entries, each living about 408 cycles, sustain 32 / 408 = 78
        evictions per 1,000 cycles per slice in the storm, under the target of
@@ -54,8 +64,9 @@ their plusargs.
        measures 85 at 36 and 79 at 34 (run r07), since an entry lives about
        425 cycles. The slice's count (29,162 cells at synthesis) is above its
        25,000 estimate, and the estimate is corrected rather than the design.
-     - storm (``slice_evictions_per_kcycle`` at least 80, host answering 400
-       cycles after the BISnp leaves the port)
+     - test=storm, 85 evictions per 1,000 cycles per slice with the host
+       answering 400 cycles after each BISnp leaves the port, in runs r17 and
+       r18, and held to at least 80 by sign-off's goal in run r18. Covered.
    * - R4
      - With 15 of 16 replay slots taken, requests A, B and C to held lines
        arrive back to back. A takes the last slot and the input closes, but B
@@ -65,8 +76,10 @@ their plusargs.
      - A new request is taken only while free replay slots outnumber the
        requests between the input register and the hold decision. Replays take
        the input register ahead of new requests, which wait in the spine queue.
-     - replay (replay queue filled at full rate, then the BIRsps returned),
-       model: sf_pipeline
+     - test=replay (24 requests to one held line at full rate on both streams,
+       then the BIRsp) (runs r17 and r18), and the pipeline model, which checks
+       deadlock with a replay queue of two entries and the slot reserve
+       (``make model``). Covered.
    * - R5
      - The BIRsp freed its entry at once, and the hold also matched the replay
        queue. A new request arriving with the BIRsp passed held request R1 to
@@ -76,8 +89,9 @@ their plusargs.
      - Replays carry a flag that exempts them from the queue match. A new
        request is also held when it matches a replay ahead of its write-back.
        A held request releases the set interlock as it leaves for the queue.
-     - replay (three held requests and a new one in the BIRsp's cycle),
-       model: sf_pipeline, model: sf_messages
+     - test=replay (three held requests and a new one presented with the BIRsp,
+       across both streams and on one) (runs r17 and r18), and the pipeline and
+       message models, which check order and progress (``make model``). Covered.
    * - R6
      - Requests A and B to one line arrive on streams 0 and 1 in the same
        cycle. The merge's round robin or a low ``mc_res0_ready`` let B's result
@@ -86,7 +100,12 @@ their plusargs.
      - Order is kept within a stream only. Between streams it is free, even
        for one line, as the Interface chapter states, and stream 0 is looked up
        first in the same cycle.
-     - replay (per-stream order for each line, any order between streams)
+     - Every bench run, whose reference model checks the order of each line's
+       results within a stream and takes any order between streams, and
+       test=replay (one line on both streams in one cycle, each result port held
+       in turn) (runs r17 and r18). Covered. One branch of the same-cycle
+       pairing in ``sf_top`` (line 223) is never taken in the bench (coverage of
+       run r18).
    * - R7
      - Power-off waited for all eight slice pipelines to be empty in the same
        cycle under traffic, which happens in about 1e-7 of cycles, so the
@@ -98,8 +117,10 @@ their plusargs.
        in-flight count is zero. Only then do requests switch to the untracked
        answer, the clamps close and the ports reopen. The Specification bounds
        the time to the acknowledgement.
-     - power (two requests a cycle through power-off, one result each,
-       per-stream line order, acknowledgement within the bound)
+     - test=power (power-off under two requests a cycle, with one result for
+       each request, per-stream line order and the acknowledgement within the
+       Specification's bound) (runs r17 and r18), and ``make power-off-bound``
+       (five fills, each within the bound, run r19). Covered.
    * - R8
      - ``rst_pm_n`` alone with the slices on made the synchronized request
        show its reset value, and the sequencer saw a fall and started every
@@ -109,8 +130,11 @@ their plusargs.
      - ``rst_pm_n`` reaches clk_core through a reset synchronizer. The
        sequencer keeps its last request level while that reset is asserted and
        until the request has been sampled once after its release.
-     - reset_pm (mid-traffic, with the slices on and again off: no BISnp, no
-       slice state change, acknowledgement correct within three clk_pm cycles)
+     - test=reset_pm (clk_pm reset in mid-traffic with the slices on and again
+       off, a request at once after it, no BISnp, STATUS unchanged, and the
+       acknowledgement checked at every clk_pm edge) (runs r17 and r18).
+       Covered. A reset shorter than the crossing of the sampled flag is not
+       reached (coverage of run r18, ``sf_seq`` line 119).
    * - R9
      - BIRsps for BISnps sent before a clk_core reset return up to 400 cycles
        later, after allocation has resumed (about 270 cycles), and free a new
@@ -119,8 +143,10 @@ their plusargs.
      - No entry is allocated for 1,024 cycles after a clk_core reset. A BIRsp
        for a free entry, for an entry whose BISnp has not left, or from another
        LD is dropped and counted.
-     - reset_core (reset in mid-storm with the host still answering, inclusion
-       holds), stray (count matches)
+     - test=reset_core (clk_core reset in mid-storm with the host still
+       answering, STRAY_COUNT checked against the reference model, power-on no
+       earlier than 1,024 cycles after the reset, and a second reset with
+       requests waiting at the ports) (runs r17 and r18). Covered.
    * - R10
      - The kit's Liberty charges 1.345 pJ on every SRAM clock edge, enabled or
        not, which is 2.55 mW per SRAM with leakage and 25 times the plan's
@@ -129,8 +155,13 @@ their plusargs.
      - Every SRAM clock passes its own clock gate, enabled by the chip enable.
        Sign-off's 2.69 pJ per clocked cycle is then above the requirements'
        2.0 mW per every-cycle access, so no macro power is added.
-     - storm (activity), signoff: power, ir (both levels), ``make sram-power``
-       against the requirements' figure (2.73 mW a macro, run r19)
+     - Sign-off's power and ir checks on the storm at both levels (run r17:
+       13.76 mW, 0.509%; run r18: 117.2 mW, 1.551% on VDD_SF), and
+       ``make sram-power`` (2.73 mW a macro at one access a cycle against 2.0
+       mW, run r19). Left: the clear and the BIST march, with every SRAM
+       accessed each cycle, are not yet in the power and IR analysis, and the
+       kit's view leaves out the address and data pins' internal energy (about
+       0.8 mW a macro).
    * - R11
      - The pipeline had registers at edges 1 to 12, so results reached the
        port in cycle 12, exactly at the limit.
@@ -138,7 +169,9 @@ their plusargs.
      - Ingress decode moved into the spine queue write, and the merge register
        became the output port register at the east end. Results leave in cycle
        10, with two cycles spare.
-     - latency (``lookup_latency_cycles`` at most 12, and 10 as specified)
+     - test=latency (10 cycles on every slice and stream, the Specification's
+       value, held to at most 12 by sign-off's goal in run r18) (runs r17 and
+       r18). Covered.
    * - R12
      - 3,900 to 6,000 scan flops, hold buffers at the SRAM inputs and 8 to 24%
        growth in routing put the cells near 3,700 um2, 57% of a 101 x 161 um
@@ -146,14 +179,22 @@ their plusargs.
      - moderate
      - The first outline is 105 x 168 um and the die about 470 x 395 um. The
        outline is set at RTL freeze from routed figures at 53%.
-     - signoff: early (first placement), cell area and utilization in the run
-       table, floorplan check in CI
+     - Runs r01 and r02 (first synthesis, 29,869 cells; first placement, 5,068
+       um2 of cells at 51.1%), run r17 (routed, 5,057.6 um2 at 51.5%),
+       ``make check-util`` (51.1% of the outline, run r19) and the floorplan
+       check of CI (run r20). Left: the outline (114.3 x 182.8 um since run r02)
+       was not set again at RTL freeze. The die-area goals now in the limits
+       (slice 20,300 um2, top 210,000 um2) were not part of runs r17 and r18,
+       whose layouts measure 20,896 um2 and 215,514 um2.
    * - R13
      - A BIRsp whose entry field was at or above ``TRACKER_DEPTH`` indexed past
        the tracker and read unknown values.
      - moderate
      - Dropped and counted in ``STRAY_COUNT``.
-     - stray (out-of-range, free-entry and wrong-LD BIRsps)
+     - test=stray (entries at and above TRACKER_DEPTH, entry 63, free entries, a
+       wrong LD and a nonzero BITag[11:9] against a live entry, and strays in
+       every cycle beside requests, with STRAY_COUNT checked against the
+       reference model) (runs r17 and r18). Covered.
    * - R14
      - ``pm_slice_on_req`` fell during the power-up clear, and the sweepers
        read sets not yet cleared. A BIST packet during a drain was cut off by
@@ -162,8 +203,10 @@ their plusargs.
      - A running sequence finishes before the sequencer acts on a new request
        level. LD enables and BIST are accepted only while the slices are
        steadily on and cleared.
-     - power (request toggled mid-clear and mid-drain), config and bist
-       (packets during a drain and while off get ``CFG_ERR``)
+     - test=power (request toggled during the drain and during the clear,
+       LD_ENABLE and BIST writes during a drain and while off, and an LD_ENABLE
+       write during the clear, each answered ``CFG_ERR``) (runs r17 and r18).
+       Covered.
    * - R15
      - With an ICG enable or ``test_mode`` held at 1 by case analysis, OpenSTA
        passes no clock edge, so the flow would leave the gated registers and
@@ -171,8 +214,9 @@ their plusargs.
      - moderate
      - The flow's SDC leaves ``test_mode``, ``scan_en`` and the gate enables
        free. Sign-off's modes set them.
-     - signoff: early, timing (gated registers and slice boundary timed in the
-       flow's reports)
+     - ``signoff run --early`` at both levels in CI (run r20), sign-off's
+       constrained check with no unconstrained endpoint in any mode (runs r17
+       and r18), and flat timing through the slice pins (run r19). Covered.
    * - S1
      - LD 0 is at quota and owns only line C of a set whose lines A and B have
        BISnps outstanding. The replay queue holds A1, B1 and A2, and the BIRsps
@@ -184,7 +228,14 @@ their plusargs.
        queue and pipeline matches. A replay keeps its queue slot until it has
        passed the hold decision, and the next replay for its line waits until
        then.
-     - replay (this sequence), model: sf_pipeline
+     - test=held_again (a replay held again, with B answered one to four cycles
+       after A, three cases) and test=replay (replays of two lines with LD 0 at
+       its quota) (runs r17 and r18), and the message model, which fails on the
+       data property with the tracker match switched off (``make model``). Left:
+       the slot that a replay keeps until the hold decision is checked by the
+       pipeline model only. The bench test that the Models chapter gives for it,
+       with the BIRsp stepped through the five cycles around the hold decision,
+       is not in the testbench.
    * - S2
      - A result that grants line A waits on a low ``mc_res0_ready``. A
        stream-1 request evicts A and its BISnp leaves first. The host answers
@@ -193,7 +244,10 @@ their plusargs.
      - serious
      - A victim's BISnp leaves only after every earlier result of its slice
        has been accepted at a result port.
-     - replay (this sequence), model: sf_messages
+     - test=replay (a waiting grant and a later eviction of its line, in every
+       slice and on both streams, where the reference model fails a BISnp for a
+       line that the host does not yet hold) (runs r17 and r18), and the message
+       and pipeline models (inclusion, ``make model``). Covered.
    * - S3
      - A clk_pm reset during a drain set the acknowledgement register to its
        reset value 0 while the request was low, which signalled that power-off
@@ -201,14 +255,20 @@ their plusargs.
      - serious
      - ``rst_pm_n`` does not reset the acknowledgement's synchronizer or its
        output register.
-     - reset_pm (reset in mid-drain, acknowledgement stays high until the
-       power-off ends)
+     - test=reset_pm (clk_pm reset 200 cycles into a drain while lines are still
+       tracked, where an early fall of the acknowledgement fails the reference
+       model's power-off check) (runs r17 and r18). Covered.
    * - S4
      - The sweeper's accesses were outside the set interlock, so a lookup's
        write-back could restore a line that the sweep had just swept.
      - serious
      - Sweeper accesses take part in the set interlock in both directions.
-     - power (drain under traffic to the swept sets), model: sf_pipeline
+     - test=power (requests to one set in six rounds during the power-off sweep,
+       where the reference model fails a power-off that leaves a line tracked)
+       (runs r17 and r18), and the pipeline model (``make model``). Left: the
+       bench does not offer lookups in each cycle around the sweeper's access to
+       the set, as the Models chapter describes, so that timing rests on the
+       pipeline model.
    * - S5
      - BIST could start with requests still inside the slices, and the march
        destroyed an entry that one of them had just written.
@@ -216,7 +276,10 @@ their plusargs.
      - The request ports are held until the in-flight count is zero, occupancy
        and every tracker are checked again, and the top answers requests until
        the clear after the march has finished.
-     - bist (BIST packet followed by traffic on the other stream)
+     - test=bist (a BIST packet right behind a cached read and an LD-disable
+       write on one stream, and traffic on both streams during the march) (runs
+       r17 and r18). Left: the refusal at the second check never occurs in the
+       bench (coverage of run r18, ``sf_seq`` line 306).
    * - S6
      - At power-on an untracked answer waiting at a result port was overtaken
        by a slice result for the same line.
@@ -224,4 +287,7 @@ their plusargs.
      - Both request ports are held at power-on until every untracked answer
        has been accepted. The same hold is applied when requests return to the
        slices after BIST.
-     - power (result port stalled across power-on)
+     - test=power (a result port held across power-on with an untracked answer
+       waiting, then a request to the same line) (runs r17 and r18). Left: no
+       test holds a result port across the end of a BIST, where the same hold
+       applies.

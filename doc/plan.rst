@@ -26,19 +26,44 @@ Levels
      - supply
    * - ``sf_top``
      - one
-     - about 15,000 placed instances, ceiling 30,000 (estimate)
+     - about 23,500 placed instances (run r18: 23,555), ceiling 30,000
      - VDD
    * - ``sf_slice``
      - ``u_slice0`` to ``u_slice7``, written out
-     - about 25,000 placed instances, ceiling 50,000, and eight SRAMs
-       (estimate)
+     - about 34,000 placed instances (run r17: 33,915), ceiling 50,000, and
+       eight SRAMs
      - VDD_SF
 
-The filter holds about 215,000 placed instances (no tap, fill or decap) and 64
-SRAMs. Every SRAM, clock gate, synchronizer and clamp is instantiated through a
+The first size estimates were made before any RTL was written, and they were
+low. The design was neither cut nor padded to meet them, and the outlines were
+set from the placed sizes (see Slice area).
+
+============ ========= ================================= ========== =========
+level        estimate  at synthesis                      placed     run
+============ ========= ================================= ========== =========
+slice        25,000    29,154 cells, 6,359 registers     33,915     r17
+top          15,000    16,509 cells, 3,810 registers     23,555     r18
+filter       215,000   249,653 in sign-off's count       294,875    r17, r18
+============ ========= ================================= ========== =========
+
+Port buffers, the clock tree and timing repair in the layout add the difference
+between the synthesized and the placed count, about 4,800 cells in a slice and
+7,000 in the top. Sign-off's count over both levels takes the synthesized cells of the top
+and of eight slices without buffers and ties. The placed figure for the filter
+is 23,555 + 8 x 33,915, and it holds 64 SRAMs besides.
+
+Every SRAM, clock gate, synchronizer and clamp is instantiated through a
 wrapper: ``sf_sram`` (``fakeram_256x64`` with its own clock gate),
 ``sf_clock_gate``, ``sf_sync``, ``sf_reset_sync`` and ``sf_clamp``. The sizing
 parameter ``TRACKER_DEPTH`` and every field position are in ``sf_pkg``.
+
+``TRACKER_DEPTH`` stays at 36, because the eviction storm needs it: 34 entries
+gave 79 evictions per 1,000 cycles against the target of 80 (run r07). The depth
+moves the slice's size little. On one RTL, 48 entries gave 29,869 cells and 36
+gave 27,555 (run r01), about 190 cells an entry or 0.6% of a placed slice, so a
+smaller tracker would save little and lose throughput. The count of run r07
+(29,162 cells at depth 36) is not comparable with run r01's at depth 48,
+because the RTL took its timing fixes between the two runs.
 
 Function
 --------
@@ -637,6 +662,29 @@ top pin sites, west end          910     50 um on M4 and M6 at two tracks, 45%
                                          used
 ================================ ======= =====================================
 
+Scan chains
+~~~~~~~~~~~
+
+Chains stay inside one clock domain and one level. The slice has four chains,
+one for each of its ``scan_in`` and ``scan_out`` bits, and every one of its
+registers is on a chain, so the chain length follows from the register count.
+A length of about 1,500 flops was first estimated from the planned register
+count. Four balanced chains of the slice's 6,359 registers hold 1,589 to 1,590
+flops each, and that is the specified length.
+
+========== ============================= ================================ =====
+level      flops on chains               chains, flops each               run
+========== ============================= ================================ =====
+slice      6,359                         4 on clk_core: 1,590, 1,590,     r19
+                                         1,590, 1,589
+top        3,796 of its own 3,810        3 on clk_core: 1,264, 1,264,     r19
+                                         1,263, and 1 on clk_pm: 5
+========== ============================= ================================ =====
+
+The top's 14 reset synchronizer flops stay off the chains, because the kit's
+only flop with an asynchronous clear has no scan version. The SRAMs are not on
+the chains and are tested by BIST.
+
 Latency
 ~~~~~~~
 
@@ -711,13 +759,13 @@ SLVT share
 At most 32% of the instances of each level may be SLVT cells, and so at most
 32% of the whole.
 
-=============== ============== ================
-level           instances      SLVT at most
-=============== ============== ================
-slice           31,344         10,030 (placed, run r08)
-top             20,542         6,573 (placed, run r09)
-filter          271,294        86,814
-=============== ============== ================
+=============== ===================== ============ ================
+level           placed instances      SLVT at most SLVT (run r19)
+=============== ===================== ============ ================
+slice           33,915 (run r17)      10,852       0
+top             23,555 (run r18)      7,537        0
+filter          294,875               94,360       0
+=============== ===================== ============ ================
 
 Port budgets
 ~~~~~~~~~~~~
