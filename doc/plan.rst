@@ -513,6 +513,37 @@ The measured and bound figures count the 4 clk_pm cycles as 37 clk_core
 cycles. The allowances for lost bank cycles and the set interlock are derived
 from the RTL and not measured, because no lookups run during these sweeps.
 
+The top's floorplan reads the UPF through the router's reader before the rows
+are made. The reader makes VDD, VDD_SF and VSS with their ports, joins the
+supply pins of every cell as the domains say, and keeps the isolation
+strategies. The floorplan stops on any name that the netlist lacks: a domain or
+strategy element, a strategy's domain, a strategy named for its cells, a supply
+net or pin, the design top, and each control signal. The controls are given as
+the flat netlist names them (``u_clamp3.u_open/Y`` for slice 3, ``test_mode``
+for the scan outputs), because the RTL's net ``u_clamp3/open`` does not survive
+synthesis. The reader does not serve the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 26
+
+   * - UPF
+     - not served
+     - stands for it
+   * - ``create_power_domain``
+     - no area for the slice domain, which spans two rows while the reader
+       takes one rectangle a domain, and no region for the top domain
+     - the floorplan draws the supply regions of the grid (both slice rows and
+       the spine)
+   * - ``set_isolation``, ``use_interface_cell``
+     - the clamps are plain kit AND2 cells, which the reader takes for no
+       isolation, so it finds all 840 slice outputs unisolated and inserts
+       nothing
+     - the clamp check (``make check-clamps``) on the netlist
+   * - the slice's own UPF
+     - read by no tool
+     - the slice is one domain
+
 Floorplan
 ---------
 

@@ -1,4 +1,4 @@
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-picture top-floorplan-bad-upf
 
 # The main Makefile includes this file before it sets the kit's variables, so those are
 # read late: with = in the environments and by second expansion in prerequisites.
@@ -8,6 +8,7 @@
 TOP := $(BUILD)/sf_top
 TOP_RTL ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/sf_top.sdc
+TOP_UPF ?= power/sf_top.upf
 TOP_TCL := flow/common/load.tcl flow/common/report.tcl $(wildcard flow/top/*.tcl)
 TOP_THREADS := 6
 SLICE_LEF ?= $(SLICE)/abstract/sf_slice.lef
@@ -25,6 +26,8 @@ $(1): export MACRO_LIB_FILES = $$(SLICE_LIB)
 $(1): export LIB_FILES = $$(SS_LIBS)
 $(1): export THREADS := $(TOP_THREADS)
 $(1): export PNR_DONT_USE +=
+$(1): export UPF_FILE := $(TOP_UPF)
+$(1): export UPF_EXPECTED_WARNINGS := $(UPF_EXPECTED_WARNINGS)
 endef
 $(eval $(call top_env,$(TOP)/%))
 
@@ -46,10 +49,23 @@ $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	@$(call synth_summary,$(TOP)/logs/1_synth.log)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v $$(SLICE_LEF) FORCE
-	$(call stamp,$(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_SDC) $(TOP_TCL),$(VTS) $(PNR_DONT_USE))
+	$(call stamp,$(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_SDC) $(TOP_UPF) $(TOP_TCL),$(VTS) $(PNR_DONT_USE) $(UPF_EXPECTED_WARNINGS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_pnr,flow/top/run_floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+# Must fail: the floorplan on a copy of the power intent with wrong names, in a folder of its own.
+TOP_BAD_UPF := $(BUILD)/cases/upf_wrong_names
+$(eval $(call top_env,top-floorplan-bad-upf))
+top-floorplan-bad-upf: export RESULTS := $(TOP_BAD_UPF)
+top-floorplan-bad-upf: export UPF_FILE := $(TOP_BAD_UPF)/sf_top.upf
+top-floorplan-bad-upf: $(TOP)/synth/synth.v $$(SLICE_LEF)
+	@mkdir -p $(TOP_BAD_UPF)/synth
+	sed -f tests/cases/upf_wrong_names.sed $(TOP_UPF) > $(TOP_BAD_UPF)/sf_top.upf
+	@test $$(diff $(TOP_UPF) $(TOP_BAD_UPF)/sf_top.upf | grep -c '^>') -eq 4 \
+	  || (echo "the edit must change exactly four lines"; exit 1)
+	ln -sf $(abspath $(TOP)/synth/synth.v) $(TOP_BAD_UPF)/synth/synth.v
+	$(call run_pnr,flow/top/run_floorplan.tcl,$(TOP_BAD_UPF)/logs/2_floorplan.log)
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_TCL),$(VTS) $(PNR_DONT_USE))

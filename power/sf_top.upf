@@ -34,12 +34,24 @@ add_power_state PD_SLICE -state RUN {-logic_expr {ss_slice == ON && PD_TOP == RU
 # isolation
 # The clamps are kit AND2 cells of the RTL (sf_clamp), one for each slice output, on VDD in the
 # parent. Each clamp's own enable register drives them through u_open, which test_mode forces
-# high. The strategies name those cells, so that no tool inserts another isolation cell.
+# high, and the gates of the scan outputs take test_mode alone. The strategies name those cells,
+# so that no tool inserts another isolation cell. The controls are pins of the flat netlist,
+# because the RTL's net u_clamp*/open does not survive synthesis.
 foreach slice {0 1 2 3 4 5 6 7} {
   set_isolation iso_slice$slice -domain PD_SLICE -elements u_slice$slice -applies_to outputs \
     -isolation_supply ss_top -clamp_value 0 -location parent \
-    -isolation_signal u_clamp$slice/open -isolation_sense low
+    -isolation_signal u_clamp$slice.u_open/Y -isolation_sense low
   use_interface_cell iso_slice$slice -strategy iso_slice$slice -domain PD_SLICE \
+    -lib_cells AND2x2_ASAP7_75t_R
+
+  set scan_outputs {}
+  foreach chain {0 1 2 3} {
+    lappend scan_outputs "u_slice$slice/scan_out\[$chain\]"
+  }
+  set_isolation iso_scan$slice -domain PD_SLICE -elements $scan_outputs -applies_to outputs \
+    -isolation_supply ss_top -clamp_value 0 -location parent \
+    -isolation_signal test_mode -isolation_sense low
+  use_interface_cell iso_scan$slice -strategy iso_scan$slice -domain PD_SLICE \
     -lib_cells AND2x2_ASAP7_75t_R
 }
 

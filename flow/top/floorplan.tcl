@@ -47,12 +47,21 @@ set upper_y [expr {round($upper_y * 1000) / 1000.0}]
 set die_height [snap [expr {$upper_y + $slice_depth + $edge_y}] $row_height]
 set core_margin 1.08
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+# power intent
+# The reader applies the intent as the rows are made. Its messages from both steps are kept for
+# the check that follows.
+tee -variable intent_messages [list read_upf -file $::env(UPF_FILE)]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+tee -append -variable intent_messages \
+  [list initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area]
+source flow/top/power_intent.tcl
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # supply regions
-# VDD covers the spine, and VDD_SF each row of slices.
+# VDD covers the spine, and VDD_SF each row of slices. The regions are drawn here, because the
+# reader gives a domain one rectangle at most, the slice domain spans both rows, and the top
+# domain gets no region.
 set core_right [expr {$die_width - $core_margin}]
 create_voltage_domain SF_LOWER -area [list $core_margin $core_margin $core_right $spine_low]
 create_voltage_domain SPINE -area [list $core_margin $spine_low $core_right $upper_y]
@@ -129,15 +138,24 @@ foreach name $slices index {0 1 2 3 0 1 2 3} row {0 0 0 0 1 1 1 1} {
 }
 
 # ports at the spine ends
-# Results leave at the east end beside the merge, and every other port sits at the west end.
+# Results leave at the east end beside the merge, and every other signal port sits at the west
+# end. The pin placer also takes the supply ports that the power intent has made, so they are
+# sent to the bottom edge, away from the spine ends, and the grid gives them their M9 pins.
 set east_ports [get_ports mc_res*]
-set west_ports [lmap port [get_ports *] {
-  if {[string match mc_res* [get_name $port]]} continue
-  set port
-}]
+set west_ports {}
+set supply_ports {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+    lappend supply_ports $port
+  } elseif {![string match mc_res* $name]} {
+    lappend west_ports $port
+  }
+}
 set spine_span "[expr {$spine_low + 1}]-[expr {$upper_y - 1}]"
 set_io_pin_constraint -pin_names $west_ports -region left:$spine_span
 set_io_pin_constraint -pin_names $east_ports -region right:$spine_span
+set_io_pin_constraint -pin_names $supply_ports -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
 puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, channel %.3f um, spine %.3f um" \

@@ -3,7 +3,10 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(RESULTS)/reports
 
 # supplies
-# The slices' own VDD is the switched rail, so their pins join VDD_SF, and no other cell does.
+# The power intent has joined the slices' VDD to VDD_SF and every other cell's to VDD. Its own
+# rules are bound to the slice domain's region, which goes before placement, so plain rules to
+# the same effect replace them for the taps, the end caps and the cells that later steps add.
+clear_global_connect
 add_global_connection -net VDD -inst_pattern {^(?!u_slice).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VDD_SF -inst_pattern {^u_slice[0-7]$} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -129,11 +132,13 @@ close $stream
 puts "bumps: [llength $bumps], feed points: [join [lmap {net points} $feeds {format "%s %d" $net [llength $points]}] {, }]"
 
 # The supply regions have served the grid. The placer closes every region to cells outside it,
-# so they are removed before the spine is filled.
+# so they are removed before the spine is filled, with the reader's group of the slice domain.
 foreach group [$block getGroups] {
-  if {[$group getType] eq "VOLTAGE_DOMAIN"} {
+  if {[$group getType] in {VOLTAGE_DOMAIN POWER_DOMAIN}} {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
   }
 }
