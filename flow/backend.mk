@@ -41,9 +41,20 @@ $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 $(SLICE)/route.stamp: $(SLICE)/4_cts.odb FORCE
 	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) flow/backend/route.tcl $(BACKEND_TCL) $(SLICE_TCL),$(VTS) $(PNR_DONT_USE) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
-$(SLICE)/final/sf_slice.def $(SLICE)/final/sf_slice.v $(SLICE)/6_final.odb $(SLICE)/6_final.spef &: export STAGE := route
-$(SLICE)/final/sf_slice.def $(SLICE)/final/sf_slice.v $(SLICE)/6_final.odb $(SLICE)/6_final.spef &: $(SLICE)/route.stamp
+$(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef &: export STAGE := route
+$(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef &: $(SLICE)/route.stamp
 	$(call run_pnr,flow/backend/route.tcl,$(SLICE)/logs/5_route.log)
+
+# repair on the extracted routes, then incremental routing of what changed
+$(SLICE)/eco.stamp: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef FORCE
+	$(call stamp,$(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE_SDC) flow/backend/eco.tcl $(BACKEND_TCL) $(SLICE_TCL),$(VTS) $(PNR_DONT_USE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_HOLD_ARGS))
+
+SLICE_ECO_TARGETS := $(SLICE)/final/sf_slice.def $(SLICE)/final/sf_slice.v $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+$(SLICE_ECO_TARGETS) &: export LOAD_TCL := flow/backend/load.tcl
+$(SLICE_ECO_TARGETS) &: export ROUTE_TOP_LAYER := M6
+$(SLICE_ECO_TARGETS) &: export ECO_HOLD_ARGS := $(ECO_HOLD_ARGS)
+$(SLICE_ECO_TARGETS) &: $(SLICE)/eco.stamp
+	$(call run_pnr,flow/backend/eco.tcl,$(SLICE)/logs/6_eco.log)
 
 # layout: the kit's cell layouts merged under the routed DEF; the srams have none and stay black boxes
 $(SLICE)/gds.stamp: $(SLICE)/final/sf_slice.def FORCE
@@ -55,10 +66,14 @@ $(SLICE)/final/sf_slice.gds: $(SLICE)/gds.stamp
 	  > $(SLICE)/logs/6_gds.log 2>&1 || (tail -20 $(SLICE)/logs/6_gds.log; exit 1)
 
 # abstract of the routed slice, each corner's view in a session of its own
+# Its LEF is open over the pins for the top's router, and on M5 over the M3 pins as well.
+SLICE_OPEN_ALSO := M3=M5
+
 $(SLICE)/abstract_final.stamp: $(SLICE)/6_final.odb $(SLICE)/6_final.spef FORCE
-	$(call stamp,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SDC) flow/backend/abstract.tcl flow/common/load.tcl,$(VTS))
+	$(call stamp,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SDC) $(TECH_LEF) flow/backend/abstract.tcl flow/backend/open_pins.tcl flow/common/load.tcl,$(VTS) $(SLICE_OPEN_ALSO))
 
 $(SLICE)/abstract_final/sf_slice_ss.lib $(SLICE)/abstract_final/sf_slice.lef &: export CORNER := ss
+$(SLICE)/abstract_final/sf_slice_ss.lib $(SLICE)/abstract_final/sf_slice.lef &: export ABSTRACT_OPEN_ALSO := $(SLICE_OPEN_ALSO)
 $(SLICE)/abstract_final/sf_slice_ss.lib $(SLICE)/abstract_final/sf_slice.lef &: $(SLICE)/abstract_final.stamp
 	$(call run_pnr,flow/backend/abstract.tcl,$(SLICE)/logs/7_abstract_ss.log)
 

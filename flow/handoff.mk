@@ -6,11 +6,13 @@ SLICE_MODES := func shift bist
 TOP_MODES := func slices_off shift bist
 
 # the top's own abstract, each corner in a session of its own, with the slices' view of that corner
+# Its LEF is open over the pins, and on M6 over the M4 pins as well.
 TOP_ABSTRACT := $(TOP)/abstract_final
+TOP_OPEN_ALSO := M4=M6
 top-abstract-final: $(foreach corner,ss tt ff,$(TOP_ABSTRACT)/sf_top_$(corner).lib) $(TOP_ABSTRACT)/sf_top.lef
 
 $(TOP)/abstract_final.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
-	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SDC) $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/sf_slice_$(corner).lib) flow/backend/abstract.tcl flow/common/load.tcl,$(VTS))
+	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SDC) $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/sf_slice_$(corner).lib) $(TECH_LEF) flow/backend/abstract.tcl flow/backend/open_pins.tcl flow/common/load.tcl,$(VTS) $(TOP_OPEN_ALSO))
 
 define top_abstract_env
 $(1): export DESIGN := sf_top
@@ -24,6 +26,7 @@ $(foreach corner,ss tt ff,$(eval $(call top_abstract_env,$(TOP_ABSTRACT)/sf_top_
 $(eval $(call top_abstract_env,$(TOP_ABSTRACT)/sf_top.lef))
 
 $(TOP_ABSTRACT)/sf_top_ss.lib $(TOP_ABSTRACT)/sf_top.lef &: export CORNER := ss
+$(TOP_ABSTRACT)/sf_top_ss.lib $(TOP_ABSTRACT)/sf_top.lef &: export ABSTRACT_OPEN_ALSO := $(TOP_OPEN_ALSO)
 $(TOP_ABSTRACT)/sf_top_ss.lib $(TOP_ABSTRACT)/sf_top.lef &: export LIB_FILES := $(SS_LIBS)
 $(TOP_ABSTRACT)/sf_top_ss.lib $(TOP_ABSTRACT)/sf_top.lef &: export MACRO_LIB_FILES := $(TOP_SLICE_VIEWS)/sf_slice_ss.lib
 $(TOP_ABSTRACT)/sf_top_ss.lib $(TOP_ABSTRACT)/sf_top.lef &: $(TOP)/abstract_final.stamp

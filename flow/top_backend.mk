@@ -7,10 +7,8 @@ TOP_SLICE_VIEWS ?= $(SLICE)/abstract_final
 TOP_SLICE_GDS ?= $(SLICE)/final/sf_slice.gds
 TOP_SLICE_LIBS = $(TOP_SLICE_VIEWS)/sf_slice_ss.lib $(TOP_SLICE_VIEWS)/sf_slice_ff.lib
 
-# The abstract's obstructions cover the slice pins and reach past its edge, so the router
-# could not reach a pin without a short. The top reads a copy that is open over each row of
-# pins, and on M5 over the M3 pins too, for the via stacks that reach them.
-TOP_SLICE_LEF := $(TOP)/slice_view/sf_slice.lef
+# the slice abstract, open over its pins
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/sf_slice.lef
 SLICE_LEF := $(TOP_SLICE_LEF)
 TOP_BACKEND_TCL := flow/top/backend_load.tcl flow/top/place.tcl flow/backend/report.tcl
 
@@ -20,7 +18,8 @@ TOP_HOLD_MARGIN ?= 15
 
 TOP_CTS_TARGETS := $(TOP)/4_cts.odb
 TOP_GROUTE_TARGETS := $(TOP)/5_1_global_route.odb
-TOP_ROUTE_TARGETS := $(TOP)/final/sf_top.def $(TOP)/final/sf_top.v $(TOP)/6_final.odb
+TOP_ROUTE_TARGETS := $(TOP)/5_2_route.odb
+TOP_ECO_TARGETS := $(TOP)/final/sf_top.def $(TOP)/final/sf_top.v $(TOP)/6_final.odb $(TOP)/6_final.spef
 TOP_REPORT_TARGETS := $(TOP)/reports/final_ss_summary.rpt $(TOP)/reports/final_ff_summary.rpt
 
 define top_backend_env
@@ -32,7 +31,7 @@ $(1): export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(1): export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(1): export CTS_ARGS = $(TOP_CTS_ARGS)
 endef
-$(foreach target,$(TOP_CTS_TARGETS) $(TOP_GROUTE_TARGETS) $(TOP_ROUTE_TARGETS) $(TOP)/6_final.spef,$(eval $(call top_backend_env,$(target))))
+$(foreach target,$(TOP_CTS_TARGETS) $(TOP_GROUTE_TARGETS) $(TOP_ROUTE_TARGETS) $(TOP)/5_2_route.spef $(TOP_ECO_TARGETS),$(eval $(call top_backend_env,$(target))))
 
 top-cts: $(TOP)/4_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
@@ -40,14 +39,6 @@ top-route: $(TOP)/final/sf_top.def $(TOP_REPORT_TARGETS)
 top-gds: $(TOP)/final/sf_top.gds
 top-final: top-route top-gds
 	python3 scripts/check_clamps.py $(TOP)/final/sf_top.v
-
-# slice view with open pins
-$(TOP)/slice_view.stamp: $(TOP_SLICE_VIEWS)/sf_slice.lef FORCE
-	$(call stamp,$(TOP_SLICE_VIEWS)/sf_slice.lef $(TECH_LEF) flow/top/slice_view.py,M3=M5)
-
-$(TOP_SLICE_LEF): $(TOP)/slice_view.stamp
-	@mkdir -p $(@D)
-	python3 flow/top/slice_view.py --lef $(TOP_SLICE_VIEWS)/sf_slice.lef --tech $(TECH_LEF) --also M3=M5 --out $@
 
 # clock tree
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
@@ -65,7 +56,7 @@ $(TOP)/5_1_global_route.odb: export STAGE := global_route
 $(TOP)/5_1_global_route.odb: $(TOP)/global_route.stamp
 	$(call run_pnr,flow/top/global_route.tcl,$(TOP)/logs/5_1_global_route.log)
 
-# detailed route, fill and final views
+# detailed route and fill
 $(TOP)/route.stamp: $(TOP)/5_1_global_route.odb FORCE
 	$(call stamp,$(TOP)/5_1_global_route.odb $(TOP_SDC) $(TOP_SLICE_LIBS) flow/top/route.tcl $(TOP_BACKEND_TCL),$(VTS) $(PNR_DONT_USE))
 
@@ -74,9 +65,19 @@ $(TOP_ROUTE_TARGETS) &: $(TOP)/route.stamp
 	$(call run_pnr,flow/top/route.tcl,$(TOP)/logs/5_2_route.log)
 
 # parasitics, and timing with both corners loaded as the repairs saw them
-$(TOP)/6_final.spef: export STAGE := route
-$(TOP)/6_final.spef: $(TOP)/6_final.odb flow/top/extract.tcl
+$(TOP)/5_2_route.spef: export STAGE := route
+$(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb flow/top/extract.tcl
 	$(call run_pnr,flow/top/extract.tcl,$(TOP)/logs/5_3_extract.log)
+
+# repair on the extracted routes, then incremental routing of what changed, and the final views
+$(TOP)/eco.stamp: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef FORCE
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_SLICE_LIBS) flow/backend/eco.tcl $(TOP_BACKEND_TCL),$(VTS) $(PNR_DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ECO_HOLD_ARGS))
+
+$(TOP_ECO_TARGETS) &: export LOAD_TCL := flow/top/backend_load.tcl
+$(TOP_ECO_TARGETS) &: export ROUTE_TOP_LAYER := M7
+$(TOP_ECO_TARGETS) &: export ECO_HOLD_ARGS := $(TOP_ECO_HOLD_ARGS)
+$(TOP_ECO_TARGETS) &: $(TOP)/eco.stamp
+	$(call run_pnr,flow/backend/eco.tcl,$(TOP)/logs/6_eco.log)
 
 # final timing, one corner a session
 $(TOP)/reports/final_ss_summary.rpt: export CORNER := ss

@@ -3,7 +3,7 @@ patience = 4
 
 [vars]
 slice_views = "build/sf_slice/abstract_final"
-top_slice_lef = "build/sf_top/slice_view/sf_slice.lef"
+top_slice_lef = "build/sf_slice/abstract_final/sf_slice.lef"
 
 # test ports are timed at a fifth of the period in the functional modes
 [[timing.port]]
@@ -31,7 +31,7 @@ gds = "build/sf_top/final/sf_top.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# the view that the top was routed with: the abstract, opened over its pins (flow/top/slice_view.py)
+# the slice abstract that the top was routed with, open over its pins
 [[macro]]
 name = "sf_slice"
 lef = "$top_slice_lef"

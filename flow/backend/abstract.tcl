@@ -25,4 +25,5 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$::env(CORNER).lib
 if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
+  source flow/backend/open_pins.tcl
 }

@@ -40,16 +40,13 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS)/6_final.odb
-file mkdir $::env(RESULTS)/final
-write_def $::env(RESULTS)/final/$::env(DESIGN).def
-write_verilog $::env(RESULTS)/final/$::env(DESIGN).v
+write_db $::env(RESULTS)/5_2_route.odb
 
 # timing on extracted wires, after the database is written
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_final.spef
+write_spef $::env(RESULTS)/5_2_route.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS)/5_2_route.spef
 }
 set ::env(STAGE) route
 source flow/backend/report.tcl

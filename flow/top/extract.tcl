@@ -1,5 +1,5 @@
 source flow/top/backend_load.tcl
-read_db $::env(RESULTS)/6_final.odb
+read_db $::env(RESULTS)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -7,8 +7,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/top/place.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_final.spef
+write_spef $::env(RESULTS)/5_2_route.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS)/5_2_route.spef
 }
 source flow/backend/report.tcl

@@ -21,7 +21,4 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS)/6_final.odb
-file mkdir $::env(RESULTS)/final
-write_def $::env(RESULTS)/final/$::env(DESIGN).def
-write_verilog $::env(RESULTS)/final/$::env(DESIGN).v
+write_db $::env(RESULTS)/5_2_route.odb

@@ -112,9 +112,6 @@ the known misses of the floorplan and scan targets in `flow/pending`.
   output gate, where the slice's RTL drives a constant. The last two
   survivors that slowed the sweeper are caught since commit 2a62f62 (run r20,
   slice 29 of 30 and 18 of 20).
-- The slice abstract's obstructions cover its pins; the top routes with a
-  copy opened over them (`flow/top/slice_view.py`), which the abstract script
-  should do itself.
 - The UPF is read by no tool of the flow (the router's reader takes only a
   subset of its commands) and has not been checked against the netlists.
 - DRC: sign-off runs the deck on a drawn fifth of the die's 10 um windows
