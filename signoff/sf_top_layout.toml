@@ -57,9 +57,9 @@ sdc = ["constraints/modes/sf_top_bist.sdc"]
 [power]
 # Feed points on the M9 straps under each bump pad, three per strap, as flow/top/power.tcl
 # places them (build/sf_top/power_sources.toml). They move only with the floorplan.
-sources.VDD = [["M9", 56.205, 206.364], ["M9", 56.205, 212.364], ["M9", 56.205, 218.364], ["M9", 106.205, 206.364], ["M9", 106.205, 212.364], ["M9", 106.205, 218.364], ["M9", 156.205, 206.364], ["M9", 156.205, 212.364], ["M9", 156.205, 218.364], ["M9", 206.205, 206.364], ["M9", 206.205, 212.364], ["M9", 206.205, 218.364], ["M9", 256.205, 206.364], ["M9", 256.205, 212.364], ["M9", 256.205, 218.364], ["M9", 306.205, 206.364], ["M9", 306.205, 212.364], ["M9", 306.205, 218.364], ["M9", 356.205, 206.364], ["M9", 356.205, 212.364], ["M9", 356.205, 218.364], ["M9", 406.205, 206.364], ["M9", 406.205, 212.364], ["M9", 406.205, 218.364], ["M9", 456.205, 206.364], ["M9", 456.205, 212.364], ["M9", 456.205, 218.364]]
-sources.VDD_SF = [["M9", 49.955, 6.364], ["M9", 49.955, 12.364], ["M9", 49.955, 18.364], ["M9", 149.955, 6.364], ["M9", 149.955, 12.364], ["M9", 149.955, 18.364], ["M9", 249.955, 6.364], ["M9", 249.955, 12.364], ["M9", 249.955, 18.364], ["M9", 349.955, 6.364], ["M9", 349.955, 12.364], ["M9", 349.955, 18.364], ["M9", 449.955, 6.364], ["M9", 449.955, 12.364], ["M9", 449.955, 18.364], ["M9", 99.955, 56.364], ["M9", 99.955, 62.364], ["M9", 99.955, 68.364], ["M9", 199.955, 56.364], ["M9", 199.955, 62.364], ["M9", 199.955, 68.364], ["M9", 299.955, 56.364], ["M9", 299.955, 62.364], ["M9", 299.955, 68.364], ["M9", 399.955, 56.364], ["M9", 399.955, 62.364], ["M9", 399.955, 68.364], ["M9", 49.955, 106.364], ["M9", 49.955, 112.364], ["M9", 49.955, 118.364], ["M9", 149.955, 106.364], ["M9", 149.955, 112.364], ["M9", 149.955, 118.364], ["M9", 249.955, 106.364], ["M9", 249.955, 112.364], ["M9", 249.955, 118.364], ["M9", 349.955, 106.364], ["M9", 349.955, 112.364], ["M9", 349.955, 118.364], ["M9", 449.955, 106.364], ["M9", 449.955, 112.364], ["M9", 449.955, 118.364], ["M9", 99.955, 156.364], ["M9", 99.955, 162.364], ["M9", 99.955, 168.364], ["M9", 199.955, 156.364], ["M9", 199.955, 162.364], ["M9", 199.955, 168.364], ["M9", 299.955, 156.364], ["M9", 299.955, 162.364], ["M9", 299.955, 168.364], ["M9", 399.955, 156.364], ["M9", 399.955, 162.364], ["M9", 399.955, 168.364], ["M9", 99.955, 256.364], ["M9", 99.955, 262.364], ["M9", 99.955, 268.364], ["M9", 199.955, 256.364], ["M9", 199.955, 262.364], ["M9", 199.955, 268.364], ["M9", 299.955, 256.364], ["M9", 299.955, 262.364], ["M9", 299.955, 268.364], ["M9", 399.955, 256.364], ["M9", 399.955, 262.364], ["M9", 399.955, 268.364], ["M9", 49.955, 306.364], ["M9", 49.955, 312.364], ["M9", 49.955, 318.364], ["M9", 149.955, 306.364], ["M9", 149.955, 312.364], ["M9", 149.955, 318.364], ["M9", 249.955, 306.364], ["M9", 249.955, 312.364], ["M9", 249.955, 318.364], ["M9", 349.955, 306.364], ["M9", 349.955, 312.364], ["M9", 349.955, 318.364], ["M9", 449.955, 306.364], ["M9", 449.955, 312.364], ["M9", 449.955, 318.364], ["M9", 99.955, 356.364], ["M9", 99.955, 362.364], ["M9", 99.955, 368.364], ["M9", 199.955, 356.364], ["M9", 199.955, 362.364], ["M9", 199.955, 368.364], ["M9", 299.955, 356.364], ["M9", 299.955, 362.364], ["M9", 299.955, 368.364], ["M9", 399.955, 356.364], ["M9", 399.955, 362.364], ["M9", 399.955, 368.364], ["M9", 49.955, 406.364], ["M9", 49.955, 412.364], ["M9", 49.955, 418.364], ["M9", 149.955, 406.364], ["M9", 149.955, 412.364], ["M9", 149.955, 418.364], ["M9", 249.955, 406.364], ["M9", 249.955, 412.364], ["M9", 249.955, 418.364], ["M9", 349.955, 406.364], ["M9", 349.955, 412.364], ["M9", 349.955, 418.364], ["M9", 449.955, 406.364], ["M9", 449.955, 412.364], ["M9", 449.955, 418.364]]
-sources.VSS = [["M9", 109.330, 6.364], ["M9", 109.330, 12.364], ["M9", 109.330, 18.364], ["M9", 103.080, 6.364], ["M9", 103.080, 12.364], ["M9", 103.080, 18.364], ["M9", 96.830, 6.364], ["M9", 96.830, 12.364], ["M9", 96.830, 18.364], ["M9", 209.330, 6.364], ["M9", 209.330, 12.364], ["M9", 209.330, 18.364], ["M9", 203.080, 6.364], ["M9", 203.080, 12.364], ["M9", 203.080, 18.364], ["M9", 196.830, 6.364], ["M9", 196.830, 12.364], ["M9", 196.830, 18.364], ["M9", 309.330, 6.364], ["M9", 309.330, 12.364], ["M9", 309.330, 18.364], ["M9", 303.080, 6.364], ["M9", 303.080, 12.364], ["M9", 303.080, 18.364], ["M9", 296.830, 6.364], ["M9", 296.830, 12.364], ["M9", 296.830, 18.364], ["M9", 409.330, 6.364], ["M9", 409.330, 12.364], ["M9", 409.330, 18.364], ["M9", 403.080, 6.364], ["M9", 403.080, 12.364], ["M9", 403.080, 18.364], ["M9", 396.830, 6.364], ["M9", 396.830, 12.364], ["M9", 396.830, 18.364], ["M9", 59.330, 56.364], ["M9", 59.330, 62.364], ["M9", 59.330, 68.364], ["M9", 53.080, 56.364], ["M9", 53.080, 62.364], ["M9", 53.080, 68.364], ["M9", 46.830, 56.364], ["M9", 46.830, 62.364], ["M9", 46.830, 68.364], ["M9", 159.330, 56.364], ["M9", 159.330, 62.364], ["M9", 159.330, 68.364], ["M9", 153.080, 56.364], ["M9", 153.080, 62.364], ["M9", 153.080, 68.364], ["M9", 146.830, 56.364], ["M9", 146.830, 62.364], ["M9", 146.830, 68.364], ["M9", 259.330, 56.364], ["M9", 259.330, 62.364], ["M9", 259.330, 68.364], ["M9", 253.080, 56.364], ["M9", 253.080, 62.364], ["M9", 253.080, 68.364], ["M9", 246.830, 56.364], ["M9", 246.830, 62.364], ["M9", 246.830, 68.364], ["M9", 359.330, 56.364], ["M9", 359.330, 62.364], ["M9", 359.330, 68.364], ["M9", 353.080, 56.364], ["M9", 353.080, 62.364], ["M9", 353.080, 68.364], ["M9", 346.830, 56.364], ["M9", 346.830, 62.364], ["M9", 346.830, 68.364], ["M9", 459.330, 56.364], ["M9", 459.330, 62.364], ["M9", 459.330, 68.364], ["M9", 453.080, 56.364], ["M9", 453.080, 62.364], ["M9", 453.080, 68.364], ["M9", 446.830, 56.364], ["M9", 446.830, 62.364], ["M9", 446.830, 68.364], ["M9", 109.330, 106.364], ["M9", 109.330, 112.364], ["M9", 109.330, 118.364], ["M9", 103.080, 106.364], ["M9", 103.080, 112.364], ["M9", 103.080, 118.364], ["M9", 96.830, 106.364], ["M9", 96.830, 112.364], ["M9", 96.830, 118.364], ["M9", 209.330, 106.364], ["M9", 209.330, 112.364], ["M9", 209.330, 118.364], ["M9", 203.080, 106.364], ["M9", 203.080, 112.364], ["M9", 203.080, 118.364], ["M9", 196.830, 106.364], ["M9", 196.830, 112.364], ["M9", 196.830, 118.364], ["M9", 309.330, 106.364], ["M9", 309.330, 112.364], ["M9", 309.330, 118.364], ["M9", 303.080, 106.364], ["M9", 303.080, 112.364], ["M9", 303.080, 118.364], ["M9", 296.830, 106.364], ["M9", 296.830, 112.364], ["M9", 296.830, 118.364], ["M9", 409.330, 106.364], ["M9", 409.330, 112.364], ["M9", 409.330, 118.364], ["M9", 403.080, 106.364], ["M9", 403.080, 112.364], ["M9", 403.080, 118.364], ["M9", 396.830, 106.364], ["M9", 396.830, 112.364], ["M9", 396.830, 118.364], ["M9", 59.330, 156.364], ["M9", 59.330, 162.364], ["M9", 59.330, 168.364], ["M9", 53.080, 156.364], ["M9", 53.080, 162.364], ["M9", 53.080, 168.364], ["M9", 46.830, 156.364], ["M9", 46.830, 162.364], ["M9", 46.830, 168.364], ["M9", 159.330, 156.364], ["M9", 159.330, 162.364], ["M9", 159.330, 168.364], ["M9", 153.080, 156.364], ["M9", 153.080, 162.364], ["M9", 153.080, 168.364], ["M9", 146.830, 156.364], ["M9", 146.830, 162.364], ["M9", 146.830, 168.364], ["M9", 259.330, 156.364], ["M9", 259.330, 162.364], ["M9", 259.330, 168.364], ["M9", 253.080, 156.364], ["M9", 253.080, 162.364], ["M9", 253.080, 168.364], ["M9", 246.830, 156.364], ["M9", 246.830, 162.364], ["M9", 246.830, 168.364], ["M9", 359.330, 156.364], ["M9", 359.330, 162.364], ["M9", 359.330, 168.364], ["M9", 353.080, 156.364], ["M9", 353.080, 162.364], ["M9", 353.080, 168.364], ["M9", 346.830, 156.364], ["M9", 346.830, 162.364], ["M9", 346.830, 168.364], ["M9", 459.330, 156.364], ["M9", 459.330, 162.364], ["M9", 459.330, 168.364], ["M9", 453.080, 156.364], ["M9", 453.080, 162.364], ["M9", 453.080, 168.364], ["M9", 446.830, 156.364], ["M9", 446.830, 162.364], ["M9", 446.830, 168.364], ["M9", 59.330, 256.364], ["M9", 59.330, 262.364], ["M9", 59.330, 268.364], ["M9", 53.080, 256.364], ["M9", 53.080, 262.364], ["M9", 53.080, 268.364], ["M9", 46.830, 256.364], ["M9", 46.830, 262.364], ["M9", 46.830, 268.364], ["M9", 159.330, 256.364], ["M9", 159.330, 262.364], ["M9", 159.330, 268.364], ["M9", 153.080, 256.364], ["M9", 153.080, 262.364], ["M9", 153.080, 268.364], ["M9", 146.830, 256.364], ["M9", 146.830, 262.364], ["M9", 146.830, 268.364], ["M9", 259.330, 256.364], ["M9", 259.330, 262.364], ["M9", 259.330, 268.364], ["M9", 253.080, 256.364], ["M9", 253.080, 262.364], ["M9", 253.080, 268.364], ["M9", 246.830, 256.364], ["M9", 246.830, 262.364], ["M9", 246.830, 268.364], ["M9", 359.330, 256.364], ["M9", 359.330, 262.364], ["M9", 359.330, 268.364], ["M9", 353.080, 256.364], ["M9", 353.080, 262.364], ["M9", 353.080, 268.364], ["M9", 346.830, 256.364], ["M9", 346.830, 262.364], ["M9", 346.830, 268.364], ["M9", 459.330, 256.364], ["M9", 459.330, 262.364], ["M9", 459.330, 268.364], ["M9", 453.080, 256.364], ["M9", 453.080, 262.364], ["M9", 453.080, 268.364], ["M9", 446.830, 256.364], ["M9", 446.830, 262.364], ["M9", 446.830, 268.364], ["M9", 109.330, 306.364], ["M9", 109.330, 312.364], ["M9", 109.330, 318.364], ["M9", 103.080, 306.364], ["M9", 103.080, 312.364], ["M9", 103.080, 318.364], ["M9", 96.830, 306.364], ["M9", 96.830, 312.364], ["M9", 96.830, 318.364], ["M9", 209.330, 306.364], ["M9", 209.330, 312.364], ["M9", 209.330, 318.364], ["M9", 203.080, 306.364], ["M9", 203.080, 312.364], ["M9", 203.080, 318.364], ["M9", 196.830, 306.364], ["M9", 196.830, 312.364], ["M9", 196.830, 318.364], ["M9", 309.330, 306.364], ["M9", 309.330, 312.364], ["M9", 309.330, 318.364], ["M9", 303.080, 306.364], ["M9", 303.080, 312.364], ["M9", 303.080, 318.364], ["M9", 296.830, 306.364], ["M9", 296.830, 312.364], ["M9", 296.830, 318.364], ["M9", 409.330, 306.364], ["M9", 409.330, 312.364], ["M9", 409.330, 318.364], ["M9", 403.080, 306.364], ["M9", 403.080, 312.364], ["M9", 403.080, 318.364], ["M9", 396.830, 306.364], ["M9", 396.830, 312.364], ["M9", 396.830, 318.364], ["M9", 59.330, 356.364], ["M9", 59.330, 362.364], ["M9", 59.330, 368.364], ["M9", 53.080, 356.364], ["M9", 53.080, 362.364], ["M9", 53.080, 368.364], ["M9", 46.830, 356.364], ["M9", 46.830, 362.364], ["M9", 46.830, 368.364], ["M9", 159.330, 356.364], ["M9", 159.330, 362.364], ["M9", 159.330, 368.364], ["M9", 153.080, 356.364], ["M9", 153.080, 362.364], ["M9", 153.080, 368.364], ["M9", 146.830, 356.364], ["M9", 146.830, 362.364], ["M9", 146.830, 368.364], ["M9", 259.330, 356.364], ["M9", 259.330, 362.364], ["M9", 259.330, 368.364], ["M9", 253.080, 356.364], ["M9", 253.080, 362.364], ["M9", 253.080, 368.364], ["M9", 246.830, 356.364], ["M9", 246.830, 362.364], ["M9", 246.830, 368.364], ["M9", 359.330, 356.364], ["M9", 359.330, 362.364], ["M9", 359.330, 368.364], ["M9", 353.080, 356.364], ["M9", 353.080, 362.364], ["M9", 353.080, 368.364], ["M9", 346.830, 356.364], ["M9", 346.830, 362.364], ["M9", 346.830, 368.364], ["M9", 459.330, 356.364], ["M9", 459.330, 362.364], ["M9", 459.330, 368.364], ["M9", 453.080, 356.364], ["M9", 453.080, 362.364], ["M9", 453.080, 368.364], ["M9", 446.830, 356.364], ["M9", 446.830, 362.364], ["M9", 446.830, 368.364], ["M9", 109.330, 406.364], ["M9", 109.330, 412.364], ["M9", 109.330, 418.364], ["M9", 103.080, 406.364], ["M9", 103.080, 412.364], ["M9", 103.080, 418.364], ["M9", 96.830, 406.364], ["M9", 96.830, 412.364], ["M9", 96.830, 418.364], ["M9", 209.330, 406.364], ["M9", 209.330, 412.364], ["M9", 209.330, 418.364], ["M9", 203.080, 406.364], ["M9", 203.080, 412.364], ["M9", 203.080, 418.364], ["M9", 196.830, 406.364], ["M9", 196.830, 412.364], ["M9", 196.830, 418.364], ["M9", 309.330, 406.364], ["M9", 309.330, 412.364], ["M9", 309.330, 418.364], ["M9", 303.080, 406.364], ["M9", 303.080, 412.364], ["M9", 303.080, 418.364], ["M9", 296.830, 406.364], ["M9", 296.830, 412.364], ["M9", 296.830, 418.364], ["M9", 409.330, 406.364], ["M9", 409.330, 412.364], ["M9", 409.330, 418.364], ["M9", 403.080, 406.364], ["M9", 403.080, 412.364], ["M9", 403.080, 418.364], ["M9", 396.830, 406.364], ["M9", 396.830, 412.364], ["M9", 396.830, 418.364]]
+sources.VDD = [["M9", 56.205, 203.676], ["M9", 56.205, 209.676], ["M9", 56.205, 215.676], ["M9", 43.705, 203.676], ["M9", 43.705, 209.676], ["M9", 43.705, 215.676], ["M9", 106.205, 203.676], ["M9", 106.205, 209.676], ["M9", 106.205, 215.676], ["M9", 93.705, 203.676], ["M9", 93.705, 209.676], ["M9", 93.705, 215.676], ["M9", 156.205, 203.676], ["M9", 156.205, 209.676], ["M9", 156.205, 215.676], ["M9", 143.705, 203.676], ["M9", 143.705, 209.676], ["M9", 143.705, 215.676], ["M9", 206.205, 203.676], ["M9", 206.205, 209.676], ["M9", 206.205, 215.676], ["M9", 193.705, 203.676], ["M9", 193.705, 209.676], ["M9", 193.705, 215.676], ["M9", 256.205, 203.676], ["M9", 256.205, 209.676], ["M9", 256.205, 215.676], ["M9", 243.705, 203.676], ["M9", 243.705, 209.676], ["M9", 243.705, 215.676], ["M9", 306.205, 203.676], ["M9", 306.205, 209.676], ["M9", 306.205, 215.676], ["M9", 293.705, 203.676], ["M9", 293.705, 209.676], ["M9", 293.705, 215.676], ["M9", 356.205, 203.676], ["M9", 356.205, 209.676], ["M9", 356.205, 215.676], ["M9", 343.705, 203.676], ["M9", 343.705, 209.676], ["M9", 343.705, 215.676], ["M9", 406.205, 203.676], ["M9", 406.205, 209.676], ["M9", 406.205, 215.676], ["M9", 393.705, 203.676], ["M9", 393.705, 209.676], ["M9", 393.705, 215.676], ["M9", 456.205, 203.676], ["M9", 456.205, 209.676], ["M9", 456.205, 215.676], ["M9", 443.705, 203.676], ["M9", 443.705, 209.676], ["M9", 443.705, 215.676]]
+sources.VDD_SF = [["M9", 49.955, 3.676], ["M9", 49.955, 9.676], ["M9", 49.955, 15.676], ["M9", 149.955, 3.676], ["M9", 149.955, 9.676], ["M9", 149.955, 15.676], ["M9", 249.955, 3.676], ["M9", 249.955, 9.676], ["M9", 249.955, 15.676], ["M9", 349.955, 3.676], ["M9", 349.955, 9.676], ["M9", 349.955, 15.676], ["M9", 449.955, 3.676], ["M9", 449.955, 9.676], ["M9", 449.955, 15.676], ["M9", 99.955, 53.676], ["M9", 99.955, 59.676], ["M9", 99.955, 65.676], ["M9", 199.955, 53.676], ["M9", 199.955, 59.676], ["M9", 199.955, 65.676], ["M9", 299.955, 53.676], ["M9", 299.955, 59.676], ["M9", 299.955, 65.676], ["M9", 399.955, 53.676], ["M9", 399.955, 59.676], ["M9", 399.955, 65.676], ["M9", 49.955, 103.676], ["M9", 49.955, 109.676], ["M9", 49.955, 115.676], ["M9", 149.955, 103.676], ["M9", 149.955, 109.676], ["M9", 149.955, 115.676], ["M9", 249.955, 103.676], ["M9", 249.955, 109.676], ["M9", 249.955, 115.676], ["M9", 349.955, 103.676], ["M9", 349.955, 109.676], ["M9", 349.955, 115.676], ["M9", 449.955, 103.676], ["M9", 449.955, 109.676], ["M9", 449.955, 115.676], ["M9", 99.955, 153.676], ["M9", 99.955, 159.676], ["M9", 99.955, 165.676], ["M9", 199.955, 153.676], ["M9", 199.955, 159.676], ["M9", 199.955, 165.676], ["M9", 299.955, 153.676], ["M9", 299.955, 159.676], ["M9", 299.955, 165.676], ["M9", 399.955, 153.676], ["M9", 399.955, 159.676], ["M9", 399.955, 165.676], ["M9", 99.955, 253.676], ["M9", 99.955, 259.676], ["M9", 99.955, 265.676], ["M9", 199.955, 253.676], ["M9", 199.955, 259.676], ["M9", 199.955, 265.676], ["M9", 299.955, 253.676], ["M9", 299.955, 259.676], ["M9", 299.955, 265.676], ["M9", 399.955, 253.676], ["M9", 399.955, 259.676], ["M9", 399.955, 265.676], ["M9", 49.955, 303.676], ["M9", 49.955, 309.676], ["M9", 49.955, 315.676], ["M9", 149.955, 303.676], ["M9", 149.955, 309.676], ["M9", 149.955, 315.676], ["M9", 249.955, 303.676], ["M9", 249.955, 309.676], ["M9", 249.955, 315.676], ["M9", 349.955, 303.676], ["M9", 349.955, 309.676], ["M9", 349.955, 315.676], ["M9", 449.955, 303.676], ["M9", 449.955, 309.676], ["M9", 449.955, 315.676], ["M9", 99.955, 353.676], ["M9", 99.955, 359.676], ["M9", 99.955, 365.676], ["M9", 199.955, 353.676], ["M9", 199.955, 359.676], ["M9", 199.955, 365.676], ["M9", 299.955, 353.676], ["M9", 299.955, 359.676], ["M9", 299.955, 365.676], ["M9", 399.955, 353.676], ["M9", 399.955, 359.676], ["M9", 399.955, 365.676], ["M9", 49.955, 403.676], ["M9", 49.955, 409.676], ["M9", 49.955, 415.676], ["M9", 149.955, 403.676], ["M9", 149.955, 409.676], ["M9", 149.955, 415.676], ["M9", 249.955, 403.676], ["M9", 249.955, 409.676], ["M9", 249.955, 415.676], ["M9", 349.955, 403.676], ["M9", 349.955, 409.676], ["M9", 349.955, 415.676], ["M9", 449.955, 403.676], ["M9", 449.955, 409.676], ["M9", 449.955, 415.676]]
+sources.VSS = [["M9", 103.080, 3.676], ["M9", 103.080, 9.676], ["M9", 103.080, 15.676], ["M9", 96.830, 3.676], ["M9", 96.830, 9.676], ["M9", 96.830, 15.676], ["M9", 203.080, 3.676], ["M9", 203.080, 9.676], ["M9", 203.080, 15.676], ["M9", 196.830, 3.676], ["M9", 196.830, 9.676], ["M9", 196.830, 15.676], ["M9", 303.080, 3.676], ["M9", 303.080, 9.676], ["M9", 303.080, 15.676], ["M9", 296.830, 3.676], ["M9", 296.830, 9.676], ["M9", 296.830, 15.676], ["M9", 403.080, 3.676], ["M9", 403.080, 9.676], ["M9", 403.080, 15.676], ["M9", 396.830, 3.676], ["M9", 396.830, 9.676], ["M9", 396.830, 15.676], ["M9", 53.080, 53.676], ["M9", 53.080, 59.676], ["M9", 53.080, 65.676], ["M9", 46.830, 53.676], ["M9", 46.830, 59.676], ["M9", 46.830, 65.676], ["M9", 153.080, 53.676], ["M9", 153.080, 59.676], ["M9", 153.080, 65.676], ["M9", 146.830, 53.676], ["M9", 146.830, 59.676], ["M9", 146.830, 65.676], ["M9", 253.080, 53.676], ["M9", 253.080, 59.676], ["M9", 253.080, 65.676], ["M9", 246.830, 53.676], ["M9", 246.830, 59.676], ["M9", 246.830, 65.676], ["M9", 353.080, 53.676], ["M9", 353.080, 59.676], ["M9", 353.080, 65.676], ["M9", 346.830, 53.676], ["M9", 346.830, 59.676], ["M9", 346.830, 65.676], ["M9", 453.080, 53.676], ["M9", 453.080, 59.676], ["M9", 453.080, 65.676], ["M9", 446.830, 53.676], ["M9", 446.830, 59.676], ["M9", 446.830, 65.676], ["M9", 103.080, 103.676], ["M9", 103.080, 109.676], ["M9", 103.080, 115.676], ["M9", 96.830, 103.676], ["M9", 96.830, 109.676], ["M9", 96.830, 115.676], ["M9", 203.080, 103.676], ["M9", 203.080, 109.676], ["M9", 203.080, 115.676], ["M9", 196.830, 103.676], ["M9", 196.830, 109.676], ["M9", 196.830, 115.676], ["M9", 303.080, 103.676], ["M9", 303.080, 109.676], ["M9", 303.080, 115.676], ["M9", 296.830, 103.676], ["M9", 296.830, 109.676], ["M9", 296.830, 115.676], ["M9", 403.080, 103.676], ["M9", 403.080, 109.676], ["M9", 403.080, 115.676], ["M9", 396.830, 103.676], ["M9", 396.830, 109.676], ["M9", 396.830, 115.676], ["M9", 53.080, 153.676], ["M9", 53.080, 159.676], ["M9", 53.080, 165.676], ["M9", 46.830, 153.676], ["M9", 46.830, 159.676], ["M9", 46.830, 165.676], ["M9", 153.080, 153.676], ["M9", 153.080, 159.676], ["M9", 153.080, 165.676], ["M9", 146.830, 153.676], ["M9", 146.830, 159.676], ["M9", 146.830, 165.676], ["M9", 253.080, 153.676], ["M9", 253.080, 159.676], ["M9", 253.080, 165.676], ["M9", 246.830, 153.676], ["M9", 246.830, 159.676], ["M9", 246.830, 165.676], ["M9", 353.080, 153.676], ["M9", 353.080, 159.676], ["M9", 353.080, 165.676], ["M9", 346.830, 153.676], ["M9", 346.830, 159.676], ["M9", 346.830, 165.676], ["M9", 453.080, 153.676], ["M9", 453.080, 159.676], ["M9", 453.080, 165.676], ["M9", 446.830, 153.676], ["M9", 446.830, 159.676], ["M9", 446.830, 165.676], ["M9", 53.080, 253.676], ["M9", 53.080, 259.676], ["M9", 53.080, 265.676], ["M9", 46.830, 253.676], ["M9", 46.830, 259.676], ["M9", 46.830, 265.676], ["M9", 153.080, 253.676], ["M9", 153.080, 259.676], ["M9", 153.080, 265.676], ["M9", 146.830, 253.676], ["M9", 146.830, 259.676], ["M9", 146.830, 265.676], ["M9", 253.080, 253.676], ["M9", 253.080, 259.676], ["M9", 253.080, 265.676], ["M9", 246.830, 253.676], ["M9", 246.830, 259.676], ["M9", 246.830, 265.676], ["M9", 353.080, 253.676], ["M9", 353.080, 259.676], ["M9", 353.080, 265.676], ["M9", 346.830, 253.676], ["M9", 346.830, 259.676], ["M9", 346.830, 265.676], ["M9", 453.080, 253.676], ["M9", 453.080, 259.676], ["M9", 453.080, 265.676], ["M9", 446.830, 253.676], ["M9", 446.830, 259.676], ["M9", 446.830, 265.676], ["M9", 103.080, 303.676], ["M9", 103.080, 309.676], ["M9", 103.080, 315.676], ["M9", 96.830, 303.676], ["M9", 96.830, 309.676], ["M9", 96.830, 315.676], ["M9", 203.080, 303.676], ["M9", 203.080, 309.676], ["M9", 203.080, 315.676], ["M9", 196.830, 303.676], ["M9", 196.830, 309.676], ["M9", 196.830, 315.676], ["M9", 303.080, 303.676], ["M9", 303.080, 309.676], ["M9", 303.080, 315.676], ["M9", 296.830, 303.676], ["M9", 296.830, 309.676], ["M9", 296.830, 315.676], ["M9", 403.080, 303.676], ["M9", 403.080, 309.676], ["M9", 403.080, 315.676], ["M9", 396.830, 303.676], ["M9", 396.830, 309.676], ["M9", 396.830, 315.676], ["M9", 53.080, 353.676], ["M9", 53.080, 359.676], ["M9", 53.080, 365.676], ["M9", 46.830, 353.676], ["M9", 46.830, 359.676], ["M9", 46.830, 365.676], ["M9", 153.080, 353.676], ["M9", 153.080, 359.676], ["M9", 153.080, 365.676], ["M9", 146.830, 353.676], ["M9", 146.830, 359.676], ["M9", 146.830, 365.676], ["M9", 253.080, 353.676], ["M9", 253.080, 359.676], ["M9", 253.080, 365.676], ["M9", 246.830, 353.676], ["M9", 246.830, 359.676], ["M9", 246.830, 365.676], ["M9", 353.080, 353.676], ["M9", 353.080, 359.676], ["M9", 353.080, 365.676], ["M9", 346.830, 353.676], ["M9", 346.830, 359.676], ["M9", 346.830, 365.676], ["M9", 453.080, 353.676], ["M9", 453.080, 359.676], ["M9", 453.080, 365.676], ["M9", 446.830, 353.676], ["M9", 446.830, 359.676], ["M9", 446.830, 365.676], ["M9", 103.080, 403.676], ["M9", 103.080, 409.676], ["M9", 103.080, 415.676], ["M9", 96.830, 403.676], ["M9", 96.830, 409.676], ["M9", 96.830, 415.676], ["M9", 203.080, 403.676], ["M9", 203.080, 409.676], ["M9", 203.080, 415.676], ["M9", 196.830, 403.676], ["M9", 196.830, 409.676], ["M9", 196.830, 415.676], ["M9", 303.080, 403.676], ["M9", 303.080, 409.676], ["M9", 303.080, 415.676], ["M9", 296.830, 403.676], ["M9", 296.830, 409.676], ["M9", 296.830, 415.676], ["M9", 403.080, 403.676], ["M9", 403.080, 409.676], ["M9", 403.080, 415.676], ["M9", 396.830, 403.676], ["M9", 396.830, 409.676], ["M9", 396.830, 415.676]]
 
 [[inserted]]
 hold = { scan_en = 0 }
