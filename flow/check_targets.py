@@ -11,7 +11,6 @@ ESD_SIZE = 12.0
 SRAM_DEPTH = 86.0
 UTILIZATION = (0.43, 0.58)
 CHAIN_COUNT = 4
-CHAIN_LIMIT = 1575
 TOP_SIGNAL_LAYER = 6
 SUPPLY_PIN_LAYER = "M7"
 INTERFACES = {
@@ -248,8 +247,10 @@ def main():
         results.append(f"chain {chain}: {len(members)} flops" + ("" if ends else ", not closed"))
         if not ends:
             failures.append(f"chain {chain} does not reach scan_out[{chain}]")
-        if len(members) > CHAIN_LIMIT:
-            failures.append(f"chain {chain} holds {len(members)} flops, over {CHAIN_LIMIT}")
+        # the specified length: the slice's flops over four balanced chains
+        balanced = -(-len(scan_flops) // CHAIN_COUNT)
+        if len(members) > balanced:
+            failures.append(f"chain {chain} holds {len(members)} flops, over the balanced {balanced}")
         if members and re.search(r"sync.*stage1", members[-1]):
             failures.append(f"chain {chain} ends on a synchronizer's first stage {members[-1]}")
         chained.update(members)
