@@ -34,10 +34,25 @@ must_fail() {
 }
 
 jobs=${SIGNOFF_JOBS:-6}
+# such as --release, or --record after a change that moves the recorded figures
+args=${SIGNOFF_ARGS:-}
 
 step build make handoff
-step slice-signoff signoff run signoff/sf_slice.toml -j $jobs --out build/signoff/sf_slice
-step top-signoff signoff run signoff/sf_top.toml -j $jobs --out build/signoff/sf_top
+step slice-signoff signoff run signoff/sf_slice.toml -j $jobs $args --out build/signoff/sf_slice
+step top-signoff signoff run signoff/sf_top.toml -j $jobs $args --out build/signoff/sf_top
+# power and IR drop in the BIST march and its clear, at both levels, beside the own checks
+march() {
+  passed=0
+  failed=0
+  failures=""
+  step slice-march signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
+  step top-march signoff run signoff/sf_top_march.toml --only power,ir -j 2 \
+    -D slice_report=build/signoff/sf_slice_march --out build/signoff/sf_top_march
+  echo "$passed $failed$failures" > $out/march.status
+}
+march > $out/march.summary 2>&1 &
+march_job=$!
+
 step clamps make check-clamps CLAMP_NETLIST=build/sf_top/final/sf_top.v
 step vt-share make check-vt VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def
 step utilization make check-util UTIL_DEF=build/sf_slice/final/sf_slice.def
@@ -57,6 +72,17 @@ for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shif
 done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
 step sram-power-bad must_fail make sram-power SRAM_NETLIST=tests/cases/sram_power_no_macro.v
+
+wait $march_job
+cat $out/march.summary
+if read -r march_passed march_failed march_failures < $out/march.status; then
+  passed=$((passed + march_passed))
+  failed=$((failed + march_failed))
+  failures="$failures $march_failures"
+else
+  failed=$((failed + 1))
+  failures="$failures march"
+fi
 
 echo "signoff steps failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -4,6 +4,8 @@ patience = 4
 [vars]
 slice_views = "build/sf_slice/abstract_final"
 top_slice_lef = "build/sf_slice/abstract_final/sf_slice.lef"
+# the slice's whole run, whose power each slice takes (the march run gives its own)
+slice_report = "build/signoff/sf_slice"
 
 # test ports are timed at a fifth of the period in the functional modes
 [[timing.port]]
@@ -37,6 +39,7 @@ name = "sf_slice"
 lef = "$top_slice_lef"
 gds = "build/sf_slice/final/sf_slice.gds"
 lib = { slow = "$slice_views/sf_slice_ss.lib", typical = "$slice_views/sf_slice_tt.lib", fast = "$slice_views/sf_slice_ff.lib" }
+report = "$slice_report"
 
 [[mode]]
 name = "func"
