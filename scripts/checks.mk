@@ -196,3 +196,9 @@ fourstate-open-clamp-netlist: $(NETLIST_CELL_MODELS)
 	@test $$(diff $(FOURSTATE_TOP_NETLIST) $(FOURSTATE)/open_clamp_edit/sf_top.v | grep -c '^>') -eq 1 \
 	  || (echo "the clamp edit must change exactly one line"; exit 1)
 	$(call power_netlist,open_clamp_netlist,$(FOURSTATE)/open_clamp_edit/sf_top.v,$(FOURSTATE_SLICE_NETLIST))
+
+# windows that sign-off's DRC runs drew, and their share of the die's windows
+# (make drc-windows DRC_RUNS="run/drc ..." DRC_DIE="width height")
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die $(DRC_DIE)
