@@ -16,9 +16,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view below from the checkout and collects them
-under ``build/handoff/``, with a list of their checksums (``MD5SUMS``). None of
-them is kept in the repository. The hand-off GDS of each level is the one that
-its sign-off run, r17 or r18, checked.
+under ``build/handoff/``. None of them is kept in the repository. The hand-off
+GDS of each level is the one that its sign-off run, r17 or r18, checked.
+
+The manifest ``MANIFEST.tsv`` gives each file's level, view, size and MD5
+checksum, and the run that made it: the commit of the checkout, marked
+``-dirty`` when the tree held uncommitted changes, and the run name given on
+make's command line (``make handoff HANDOFF_RUN=r19``, ``unnamed`` otherwise).
+``MD5SUMS`` holds the same checksums and the manifest's own, for ``md5sum -c``.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +50,10 @@ its sign-off run, r17 or r18, checked.
      - Verilog, SRAMs as macro instances, scan stitched
      - Verilog, slices as instances of ``sf_slice``
      - the clamps are kit cells of the top netlist
+   * - synthesized netlist
+     - Verilog (``sf_slice_synth.v``)
+     - Verilog (``sf_top_synth.v``), slices as instances
+     - as synthesis wrote it, before scan stitching and the layout's repairs
    * - SPEF
      - the slice's nets
      - the top's own nets
@@ -59,10 +68,39 @@ its sign-off run, r17 or r18, checked.
      - both domains, the clamps as isolation
      - copied from ``power/``, read by no tool (see Not checked)
 
-The slice abstract's obstructions cover its pins. The top was routed with a copy
-opened over each pin row (``flow/top/slice_view.py``), and a reuse of the
-abstract needs the same. SRAM timing and power in every view rest on the kit's
-typical-only SRAM view and are estimates.
+Each abstract's obstructions are opened over its pins, and the top was routed
+with the slice abstract that is shipped. SRAM timing and power in every view
+rest on the kit's typical-only SRAM view and are estimates.
+
+Readback check
+~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the shipped views back as integration reads them,
+each in a session of its own, and fails on any difference below.
+
+* Each LEF is read with only the kit's technology and cell LEFs. Its signal
+  pins must equal the routed netlist's ports, name and direction, and the
+  synthesized netlist must have the same ports.
+* Each Liberty is read alone. It must hold the one cell of its level, with the
+  LEF's signal pins, and the three corners must have the same timing arcs at
+  every pin.
+* Each LEF is placed alone in a die with a 13.824 um margin, every signal pin
+  is tied to a port on the die's edge, and the router must connect every pin
+  with no violation, the slice in both of its orientations (R0 and MX).
+* The shipped slice LEF must be the one in the build, the one whose checksum
+  the top's floorplan recorded, and equal, pin by pin and shape by shape, to
+  the slice master in the top's routed database.
+* Each GDS must have its level as its one top cell, the LEF's size as its die
+  area, and a label for every port and supply pin, on a pin shape of the LEF
+  pin's metal. The top's GDS must
+  place ``sf_slice`` once for each slice instance of its netlist, and that cell
+  must equal the shipped slice GDS, apart from the slice's vias, which the
+  merge renames.
+* The manifest and ``MD5SUMS`` must list every file with its checksum.
+
+The Liberty views have no arcs at the pins that the design leaves unread or
+constant, 3 slice inputs (``req_data[2:0]``) and 122 block pins, nor at the
+block's ``test_mode`` and ``scan_en``, whose paths the block's constraints cut.
 
 Floorplan and pins
 ------------------

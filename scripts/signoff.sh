@@ -25,7 +25,7 @@ step() {
     echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
-  grep -h '^SIGNOFF \|^FIGURE \|^check_\|^scan: \|^fourstate: \|^flat\|^sram\|^power_bound: ' "$log" | sed 's/^/   /' || true
+  grep -h '^SIGNOFF \|^FIGURE \|^check_\|^scan: \|^fourstate: \|^flat\|^sram\|^power_bound: \|^handoff: .* comparisons\|^access: ' "$log" | sed 's/^/   /' || true
 }
 
 # a check's bad input must make it fail
@@ -38,6 +38,7 @@ jobs=${SIGNOFF_JOBS:-6}
 args=${SIGNOFF_ARGS:-}
 
 step build make handoff
+step handoff-check make handoff-check
 step slice-signoff signoff run signoff/sf_slice.toml -j $jobs $args --out build/signoff/sf_slice
 step top-signoff signoff run signoff/sf_top.toml -j $jobs $args --out build/signoff/sf_top
 # power and IR drop in the BIST march and its clear, at both levels, beside the own checks
@@ -67,7 +68,7 @@ step power-off-bound make power-off-bound
 step bist-stuck make bist-stuck
 final="CLAMP_NETLIST=build/sf_top/final/sf_top.v VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def UTIL_DEF=build/sf_slice/final/sf_slice.def"
 for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shift-bad-sim \
-  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short top-floorplan-bad-upf; do
+  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short top-floorplan-bad-upf handoff-check-bad; do
   step $bad must_fail make $bad $final
 done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc

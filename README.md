@@ -83,7 +83,9 @@ others named in `scripts/signoff.sh`).
   check pass in sign-off.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, each
   corner written in a session of its own from constraints without driving
-  cells, netlists, SPEF, mode SDCs and the UPF of both levels (`power/`).
+  cells, routed and synthesized netlists, SPEF, mode SDCs and the UPF of both
+  levels (`power/`), with a manifest of checksums and the run that made them.
+  `make handoff-check` reads them back as integration does and compares them.
 - `make signoff` rebuilds both levels from a clean checkout, runs the
   sign-off command at each and every own check, and checks that each bad
   input still fails.
@@ -148,6 +150,8 @@ all installed on the machine.
   views, the sign-off command at each level and every own check (about three
   hours).
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode
-  SDCs and UPF of both levels in `build/handoff/`.
+  SDCs and UPF of both levels in `build/handoff/`, with `MANIFEST.tsv`.
+- `make handoff-check`: the hand-off views read back, routed to and compared
+  (about half a minute).
 - `make slice-final`, `make top-final`: the layouts, each stage saved.
 - `make model`: the protocol models (outside CI).
