@@ -43,7 +43,7 @@ endef
 # content stamps: a stage reruns when the sums of its inputs and settings change, never on dates
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@{ md5sum $(1); echo '$(strip $(2))'; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
