@@ -48,7 +48,7 @@ march() {
   failures=""
   step slice-march signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
   step top-march signoff run signoff/sf_top_march.toml --only power,ir -j 2 \
-    -D slice_report=build/signoff/sf_slice_march --out build/signoff/sf_top_march
+    -D slice_report=build/signoff/sf_slice_march/report.json --out build/signoff/sf_top_march
   echo "$passed $failed$failures" > $out/march.status
 }
 march > $out/march.summary 2>&1 &

@@ -5,7 +5,7 @@ patience = 4
 slice_views = "build/sf_slice/abstract_final"
 top_slice_lef = "build/sf_slice/abstract_final/sf_slice.lef"
 # the slice's whole run, whose power each slice takes (the march run gives its own)
-slice_report = "build/signoff/sf_slice"
+slice_report = "build/signoff/sf_slice/report.json"
 
 # test ports are timed at a fifth of the period in the functional modes
 [[timing.port]]
