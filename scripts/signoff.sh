@@ -47,8 +47,9 @@ march() {
   failed=0
   failures=""
   step slice-march signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
-  step top-march signoff run signoff/sf_top_march.toml --only power,ir -j 2 \
-    -D slice_report=build/signoff/sf_slice_march/report.json --out build/signoff/sf_top_march
+  step top-march-config python3 scripts/march_config.py build/signoff/sf_slice_march/report.json \
+    --out build/march/sf_top_march.toml
+  step top-march signoff run build/march/sf_top_march.toml --only power,ir -j 2 --out build/signoff/sf_top_march
   echo "$passed $failed$failures" > $out/march.status
 }
 march > $out/march.summary 2>&1 &
