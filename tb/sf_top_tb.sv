@@ -898,6 +898,7 @@ module sf_top_tb;
   endtask
 
   task automatic test_replay();
+    logic [LINE_W-1:0] parking[8];
     logic [LINE_W-1:0] lines[8];
     logic [LINE_W-1:0] extra;
     logic [3:0] owners[8];
@@ -956,6 +957,35 @@ module sf_top_tb;
     host_hold = 1'b0;
     release_snoops();
     drain();
+
+    // A request to P takes slot 0 and A1 slot 1. P is answered first, so A2
+    // takes slot 0 below A1 and must still replay after it.
+    note("a held request in a lower replay slot than an older one for its line");
+    begin
+      int parked_tickets[$];
+      int first_ticket;
+      int last_ticket;
+      fill_set(5, 120, owners, 8900, parking);
+      fill_set(5, 121, owners, 8920, lines);
+      settle();
+      host_hold = 1'b1;
+      expect_code(0, 0, META_S, line_at(5, 120, 8950), RES_GRANT);
+      expect_code(0, 0, META_S, line_at(5, 121, 8970), RES_GRANT);
+      settle();
+      wait_snoops(snoops_total + 2 - held_snoops.size(), 200, "BISnps of P and A");
+      parked_tickets.push_back(push_item(0, memory_word(0, META_S, parking[0]), 1'b0, RES_GRANT));
+      first_ticket = push_item(0, memory_word(0, META_S, lines[0]), 1'b0, RES_GRANT);
+      tick(60);
+      if (!answer_line(parking[0], 1)) fatal_stop("no BISnp for P");
+      wait_tickets(parked_tickets, 200, "request to P after its BIRsp");
+      last_ticket = push_item(0, memory_word(0, META_A, lines[0]), 1'b0, RES_GRANT);
+      tick(60);
+      if (ticket_done.exists(first_ticket) || ticket_done.exists(last_ticket))
+        model.fail("a request to a line with a BISnp outstanding was not held");
+      host_hold = 1'b0;
+      release_snoops();
+      drain();
+    end
 
     // one line on both streams in one cycle, stream 0 first, its result held back
     note("one line on both streams in one cycle");
