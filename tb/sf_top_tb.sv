@@ -1519,6 +1519,20 @@ module sf_top_tb;
     pool_traffic(600, 16'h000f, 1'b0);
     drain();
     check_registers();
+
+    // a clk_core reset in the power-off sweep: the filter is cleared, and power-on completes
+    note("clk_core reset in the power-off sweep");
+    pool_traffic(300, 16'h000f, 1'b0);
+    pm_request = 1'b0;
+    tick(200);
+    core_reset(3);
+    foreach (stream_queue[stream]) stream_queue[stream].delete();
+    drain();
+    power_on();
+    enable(16'h000f);
+    pool_traffic(300, 16'h000f, 1'b0);
+    drain();
+    check_registers();
   endtask
 
   task automatic test_reset_pm();
