@@ -202,3 +202,14 @@ fourstate-open-clamp-netlist: $(NETLIST_CELL_MODELS)
 .PHONY: drc-windows
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die $(DRC_DIE)
+
+# IR drop in the BIST march and its clear: the slice's and the top's drops on one rail add up to
+# at most 3% (the march runs of make signoff); the bad input holds the top's drops of run r21,
+# when every SRAM was accessed each cycle
+.PHONY: march-ir march-ir-bad
+MARCH_RUNS ?= $(BUILD)/signoff
+march-ir:
+	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/sf_slice_march/report.json --top $(MARCH_RUNS)/sf_top_march/report.json
+
+march-ir-bad:
+	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/sf_slice_march/report.json --top tests/cases/march_ir_top_before.json

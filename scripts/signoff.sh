@@ -42,14 +42,20 @@ step handoff-check make handoff-check
 step slice-signoff signoff run signoff/sf_slice.toml -j $jobs $args --out build/signoff/sf_slice
 step top-signoff signoff run signoff/sf_top.toml -j $jobs $args --out build/signoff/sf_top
 # power and IR drop in the BIST march and its clear, at both levels, beside the own checks
+# The command judges each level's drop against its share of the storm's budget; in the march the
+# two levels' drops must add up to at most 3%, which make march-ir judges from these runs' reports.
+measured() {
+  "$@"
+  test -s "${@: -1}/report.json"
+}
 march() {
   passed=0
   failed=0
   failures=""
-  step slice-march signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
+  step slice-march measured signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
   step top-march-config python3 scripts/march_config.py build/signoff/sf_slice_march/report.json \
     --out build/march/sf_top_march.toml
-  step top-march signoff run build/march/sf_top_march.toml --only power,ir -j 2 --out build/signoff/sf_top_march
+  step top-march measured signoff run build/march/sf_top_march.toml --only power,ir -j 2 --out build/signoff/sf_top_march
   echo "$passed $failed$failures" > $out/march.status
 }
 march > $out/march.summary 2>&1 &
@@ -85,6 +91,9 @@ else
   failed=$((failed + 1))
   failures="$failures march"
 fi
+
+step march-ir make march-ir
+step march-ir-bad must_fail make march-ir-bad
 
 echo "signoff steps failed:${failures:- none}"
 echo "$passed passed, $failed failed"
