@@ -759,6 +759,28 @@ top          1.8%      12.6 mV                M8 and M9 grid from the bumps
 total        2.4%      16.8 mV                3% at 1.25 times the storm power
 ============ ========= ====================== =================================
 
+The clear and the BIST march are the other modes with high SRAM activity. They
+take a slice's eight SRAMs in turn, one a cycle, and so draw about 1.2 times
+the storm's power (15.7 mW a slice against 13.3 mW). The shares above are set
+for the storm, so in the march the criterion is the sum of the two levels'
+drops on a rail, at most 3%. ``make march-ir`` checks it from sign-off's power
+and IR checks over the first march and its clear, one run at each level.
+
+========================== ============ ============= =========== ==========
+march and clear            slice power  slice drop    top drop    sum
+========================== ============ ============= =========== ==========
+every SRAM each cycle      33.2 mW      0.72%         3.74%       4.46%
+(runs r17, r18; run r21)
+one SRAM a cycle           15.7 mW      0.51%         1.81%       2.32%
+(run r24)
+========================== ============ ============= =========== ==========
+
+The drops are on the switched rail, the slice's VDD and the top's VDD_SF. On
+the ground the sum is 1.75% (run r24). With every SRAM accessed each cycle the
+sum exceeded 3%, and the turn-taking clear
+and march came from that measurement. The clear then takes 2,048 cycles and the
+march 20,480.
+
 SRAM power
 ~~~~~~~~~~
 
@@ -777,12 +799,15 @@ storm, accesses per cycle            0.70 at most 0.088 lookups per cycle, four
 storm, dynamic (sign-off basis)      1.7 mW       0.70 x 2.42 mW, estimate
 storm, dynamic (requirements basis)  1.4 mW       0.70 x 2.0 mW, estimate
 leakage                              1.03 mW      8 x 0.129 mW, estimate
-clear or BIST, every SRAM each cycle 20.4 mW      8 x 2.55 mW, estimate
+clear or BIST, one SRAM a cycle      3.6 mW       sign-off's macro power over the
+                                                  first march and its clear, with
+                                                  leakage (run r24)
 ==================================== ============ ==============================
 
 In the storm the tracker limits each slice to 36 / 410 lookups per cycle, so the
-SRAMs are far from busy. The clear and the march access every SRAM each cycle
-and draw more than the storm, for 256 cycles and for the length of the march.
+SRAMs are far from busy. The clear and the march take the SRAMs in turn, one a
+cycle, so that they draw no more SRAM power than a busy storm (see Static IR
+drop).
 
 SLVT share
 ~~~~~~~~~~
