@@ -156,6 +156,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/bound.mk
+include scripts/mutants.mk
 
 # every level from the checkout to GDS and the hand-off views, then the sign-off command at each
 # level and the project's own checks on the final netlists

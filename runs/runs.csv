@@ -19,3 +19,4 @@ r17,2026-12-20,df43f49,sf_slice,signoff,33915,5057.6,51.5,99.2,0,13.4,0,0,full s
 r18,2026-12-20,df43f49,sf_top,route+signoff,23555,3290.5,,69.0,0,14.9,0,0,full sign-off PASS (29 checks) with levels on r17; IR VDD 0.22% VDD_SF 1.55% VSS 0.88%; scan outputs gated
 r19,2026-12-20,df43f49,both,own checks,,,,,,,,,scan shift 36 chains; four-state final netlists 0 unknown; flat timing +63.2 ps setup SS and +13.3 ps hold FF; clamps 840 of 840; SLVT 0%; SRAM 2.73 mW a macro
 r20,2026-12-20,2a62f62,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in 24 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 18 of 20
+r26,2026-12-20,9440f41,both,mutant proofs,,,,,,,,,slice survivor 95 proved equal at the slice; top survivor 97 proved equal at the tag path with no stall after a sweep grant (the sequencer keeps allocation off during a sweep)

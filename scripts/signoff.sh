@@ -73,9 +73,11 @@ step flat-timing make flat-timing
 step sram-power make sram-power
 step power-off-bound make power-off-bound
 step bist-stuck make bist-stuck
+step mutant-proofs make mutant-proofs
 final="CLAMP_NETLIST=build/sf_top/final/sf_top.v VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def UTIL_DEF=build/sf_slice/final/sf_slice.def"
 for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shift-bad-sim \
-  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short top-floorplan-bad-upf handoff-check-bad; do
+  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short top-floorplan-bad-upf handoff-check-bad \
+  mutant-proof-reset-bad mutant-proof-mask-bad mutant-proof-branch-bad; do
   step $bad must_fail make $bad $final
 done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
