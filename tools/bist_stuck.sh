@@ -1,12 +1,14 @@
 #!/bin/sh
 # BIST with one stuck SRAM cell: the simulator runs the testbench's BIST test,
-# which passes only if the march reports exactly that SRAM as failing.
-# SRAM_MODEL selects another macro model (the clean one must make this fail).
+# which plants the cell in the macro model and passes only if the march
+# reports exactly that SRAM as failing. SRAM_MODEL selects another macro model
+# (tests/cases/fakeram_256x64_no_fault.sv, which ignores planted cells, must
+# make this fail).
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-model=${SRAM_MODEL:-tests/cases/fakeram_256x64_stuck.sv}
+model=${SRAM_MODEL:-tb/models/fakeram_256x64.sv}
 work=${BUILD_DIR:-build/tests/bist_stuck}/slice${STUCK_SLICE:-5}_sram${STUCK_SRAM:-3}
 mkdir -p "$work"
 
@@ -28,8 +30,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 } > "$work/files.f"
 
 poppy sim -f "$work/files.f" --top sf_top_tb --seed 1 -nospecify --timescale 1ns/1ps \
-  +test=bist +stuck_sram=$((slice * 8 + sram)) +stuck_path=u_slice$slice.u_tag.u_sram$sram \
-  +period_ns=1.111 > "$work/sim.log" 2>&1 || true
+  +test=bist +stuck_sram=$((slice * 8 + sram)) +period_ns=1.111 > "$work/sim.log" 2>&1 || true
 
 tail -n 5 "$work/sim.log"
 last=$(grep -v '^\s*$' "$work/sim.log" | grep -E 'BENCH (PASS|FAIL)' | tail -n 1 || true)
