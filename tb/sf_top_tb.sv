@@ -630,6 +630,7 @@ module sf_top_tb;
   task automatic start();
     // a falling edge before the first clock edge, so that the asynchronous
     // resets act at once whatever state the registers start in
+    fakeram_256x64_faults::stuck_srams = '0;
     #(core_period / 8.0);
     rst_core_n = 1'b0;
     rst_pm_n = 1'b0;
@@ -1111,6 +1112,51 @@ module sf_top_tb;
         for (int slice = 0; slice < SLICE_COUNT; slice++)
           tickets.push_back(push_item(slice % 2, memory_word(0, META_I, freed[slice]), 1'b0, RES_GRANT));
         wait_tickets(tickets, 100, $sformatf("request to a line of freed entry %0d", entry));
+      end
+      host_hold = 1'b0;
+      drain();
+    end
+
+    // The trackers filled again, and a request to the line of every entry of
+    // every slice, which must be held until that entry's BIRsp. The entries go
+    // in groups of twelve, which the replay queue takes.
+    note("a held request to the line of every tracker entry");
+    begin
+      int sets = (TRACKER_DEPTH + WAYS - 1) / WAYS;
+      host_hold = 1'b1;
+      for (int index = 0; index < TRACKER_DEPTH; index++)
+        for (int slice = 0; slice < SLICE_COUNT; slice++)
+          void'(push_item(slice % 2, memory_word(0, META_S, line_at(slice, 400 + index % sets, 20200 + index)), 1'b0,
+                          RES_GRANT));
+      settle();
+      wait_snoops(snoops_total + SLICE_COUNT * TRACKER_DEPTH - held_snoops.size(), 2000, "tracker refill");
+      for (int first = 0; first < TRACKER_DEPTH; first += 12) begin
+        int found[$];
+        int tickets[$];
+        found.delete();
+        tickets.delete();
+        for (int entry = first; entry < first + 12 && entry < TRACKER_DEPTH; entry++) begin
+          for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+            int match = -1;
+            foreach (held_snoops[index])
+              if (held_snoops[index][8:6] == 3'(slice) && held_snoops[index][5:0] == 6'(entry)) match = index;
+            if (match < 0) fatal_stop($sformatf("no BISnp for slice %0d entry %0d", slice, entry));
+            found.push_back(match);
+            tickets.push_back(push_item(slice % 2, memory_word(0, META_I, held_snoops[match][BISNP_ADDR_LSB +: LINE_W]),
+                                        1'b0, RES_GRANT));
+          end
+        end
+        tick(80);
+        foreach (tickets[index])
+          if (ticket_done.exists(tickets[index]))
+            model.fail($sformatf("a request to the line of entry %0d of slice %0d was not held", first + index / 8,
+                                 index % 8));
+        found.sort();
+        for (int index = found.size() - 1; index >= 0; index--) begin
+          schedule_answer(held_snoops[found[index]], cycle + 1);
+          held_snoops.delete(found[index]);
+        end
+        wait_tickets(tickets, 600, "held requests after their BIRsps");
       end
       host_hold = 1'b0;
       drain();
@@ -1604,6 +1650,7 @@ module sf_top_tb;
     logic [31:0] value;
     longint start;
     int ticket;
+    fakeram_256x64_faults::stuck_srams = failing;
     ticket = push_item(0, config_word(CFG_WRITE, REG_BIST, 1), 1'b1, RES_CFG_ACK);
     wait_ticket(ticket);
     model.bist_window = 1'b1;
@@ -1616,6 +1663,7 @@ module sf_top_tb;
       read_register(REG_BIST, value);
       if (cycle - start > 60000) fatal_stop("BIST never finished");
     end while (value[1] !== 1'b1);
+    fakeram_256x64_faults::stuck_srams = '0;
 
     // the window of the first march and its clear, for the power of every SRAM busy
     if (!march_window_printed) begin
@@ -1706,8 +1754,15 @@ module sf_top_tb;
     check_registers();
     settle();
 
-    // the march again, then traffic
+    // Two more marches with stuck cells, first in one SRAM of every slice
+    // (a different SRAM in each), then in the other 56, so that every SRAM's
+    // fail bit is seen both set and clear. Traffic follows on clean SRAMs.
+    note("BIST with a stuck cell in one SRAM of every slice");
+    failing = '0;
+    for (int slice = 0; slice < SLICE_COUNT; slice++) failing[8 * slice + (3 * slice + 1) % 8] = 1'b1;
     run_bist(failing);
+    note("BIST with stuck cells in the other SRAMs");
+    run_bist(~failing);
     enable(16'h0003);
     pool_traffic(300, 16'h0003, 1'b0);
     drain();
