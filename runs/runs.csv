@@ -19,4 +19,8 @@ r17,2026-12-20,df43f49,sf_slice,signoff,33915,5057.6,51.5,99.2,0,13.4,0,0,full s
 r18,2026-12-20,df43f49,sf_top,route+signoff,23555,3290.5,,69.0,0,14.9,0,0,full sign-off PASS (29 checks) with levels on r17; IR VDD 0.22% VDD_SF 1.55% VSS 0.88%; scan outputs gated
 r19,2026-12-20,df43f49,both,own checks,,,,,,,,,scan shift 36 chains; four-state final netlists 0 unknown; flat timing +63.2 ps setup SS and +13.3 ps hold FF; clamps 840 of 840; SLVT 0%; SRAM 2.73 mW a macro
 r20,2026-12-20,2a62f62,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in 24 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 18 of 20
+r21,2026-12-20,df43f49,both,march IR,,,,,,,,,IR in the first BIST march and its clear on the layouts of r17 and r18: slice 33.2 mW 0.72%; top VDD_SF 3.74%; sum 4.46% over 3%
+r22,2026-12-20,e8b07c6,sf_slice,route+signoff,33308,4966.6,52.6,101.5,0,14.0,0,0,outline 112.482 x 180.09 um at 53%; clear and march one SRAM a cycle; ECO 27 cells; full sign-off PASS (28 checks); mutants 28 of 30 and 18 of 20
+r23,2026-12-20,e8b07c6,sf_top,route+signoff,23793,3320.3,,72.6,0,14.8,0,0,die 500.418 x 419.31 um; UPF read at the floorplan; full sign-off PASS (29 checks) with levels on r22; IR VDD 0.20% VDD_SF 1.53% VSS 1.02%
+r24,2026-12-20,e8b07c6,both,march IR,,,,,,,,,IR in the first BIST march and its clear on r22 and r23: slice 15.7 mW 0.51%; top VDD_SF 1.81%; sum 2.32% within 3%
 r26,2026-12-20,9440f41,both,mutant proofs,,,,,,,,,slice survivor 95 proved equal at the slice; top survivor 97 proved equal at the tag path with no stall after a sweep grant (the sequencer keeps allocation off during a sweep)
