@@ -183,7 +183,13 @@ pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	  openroad -threads $(THREADS) -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture_doc.log 2>&1
 
 # the routed block for the README, with the signal wires below the power mesh
-.PHONY: picture-routed
+.PHONY: picture-routed picture-slice-routed
+picture-slice-routed: $(SLICE)/final/sf_slice.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(SRAM_LEF)" \
+	  DEF_FILE=$(SLICE)/final/sf_slice.def IMAGE=doc/images/sf_slice_routed.png RESOLUTION=0.4 SHOW_WIRES=1 \
+	  openroad -threads $(THREADS) -no_init -exit flow/common/picture.tcl > $(SLICE)/logs/picture_routed.log 2>&1
+
 picture-routed: $(TOP)/final/sf_top.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" \
