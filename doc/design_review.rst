@@ -10,11 +10,17 @@ or lost line, a hang or a missed target. A moderate one removes a margin or
 leaves something unchecked.
 
 Bench tests are named by their plusarg (test=NAME). Every one of them ran in the
-sign-off runs r17 (slice) and r18 (top), on the RTL and on the synthesized and
-final netlists. The protocol models run by ``make model``, outside CI, and the
-project's own checks on the final netlists make up run r19. A row reads covered
-where the named tests and runs do all that the review asked, and otherwise says
-what is left.
+sign-off runs r22 (slice) and r23 (top), on the RTL and on the synthesized and
+final netlists. Four cases joined the bench after those runs: a request held
+behind an older one in a higher replay slot and a held request to the line of
+every tracker entry (both in test=replay), a clk_core reset during the
+power-off sweep (test=reset_core), and BIST with stuck cells in every SRAM
+(test=bist). They ran on the RTL in the top's mutants check of that bench, which
+caught 28 of 30 (run r23's record), and not yet on the netlists. The protocol
+models run by ``make model``, outside CI, and the project's own checks on the
+final netlists of runs r17 and r18 make up run r19. A row reads covered where
+the named tests and runs do all that the review asked, and otherwise says what
+is left.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +43,7 @@ what is left.
      - test=hash (a[17:6] swept under five tags, every line at its own slice and
        set and rebuilt from them, and the lines 0x0 and 0x8040), and every bench
        run, whose reference model checks each BISnp address against the evicted
-       line (runs r17 and r18). Covered.
+       line (runs r22 and r23). Covered.
    * - R2
      - The kit's SRAM model ORs a write into the old word. A replaced victim
        way held the old tag ORed with the new one, the clear left every entry
@@ -49,12 +55,16 @@ what is left.
        at start and an unknown output when not read, is used in every
        simulation and as the macro's model in sign-off. Read data is captured
        only in the cycle after its read.
-     - test=hash (ways replaced past the eighth line and looked up again),
-       test=bist on the clean model (runs r17 and r18), ``make bist-stuck``
-       (exactly the SRAM with a stuck cell is reported),
-       ``make fourstate-netlist`` (drain, power-off, traffic with the slices
-       off, power-up, clear and lookups after it, no top output unknown) (run
-       r19). The project's model is the macro's model in sign-off. Covered.
+     - test=hash (ways replaced past the eighth line and looked up again) and
+       test=bist on the clean model (runs r22 and r23). test=bist now also
+       plants stuck cells in one SRAM of every slice and then in the other 56,
+       so that every fail bit is seen set and clear, and a copy of the model
+       that ignores planted cells must fail ``make bist-stuck`` (bench of
+       commit e33af85, after run r23). ``make fourstate-netlist`` (drain,
+       power-off, traffic with the slices off, power-up, clear and lookups
+       after it, no top output unknown) ran on the netlists of runs r17 and
+       r18 (run r19). The project's model is the macro's model in sign-off.
+       Covered.
    * - R3
      - 32 tracker entries, each living about 408 cycles, sustain 32 / 408 = 78
        evictions per 1,000 cycles per slice in the storm, under the target of
@@ -65,8 +75,8 @@ what is left.
        425 cycles. The slice's count (29,162 cells at synthesis) is above its
        25,000 estimate, and the estimate is corrected rather than the design.
      - test=storm, 85 evictions per 1,000 cycles per slice with the host
-       answering 400 cycles after each BISnp leaves the port, in runs r17 and
-       r18, and held to at least 80 by sign-off's goal in run r18. Covered.
+       answering 400 cycles after each BISnp leaves the port, in runs r22 and
+       r23, and held to at least 80 by sign-off's goal in run r23. Covered.
    * - R4
      - With 15 of 16 replay slots taken, requests A, B and C to held lines
        arrive back to back. A takes the last slot and the input closes, but B
@@ -77,9 +87,11 @@ what is left.
        requests between the input register and the hold decision. Replays take
        the input register ahead of new requests, which wait in the spine queue.
      - test=replay (24 requests to one held line at full rate on both streams,
-       then the BIRsp) (runs r17 and r18), and the pipeline model, which checks
-       deadlock with a replay queue of two entries and the slot reserve
-       (``make model``). Covered.
+       then the BIRsp) (runs r22 and r23), and since commit e33af85 a held
+       request to the line of every tracker entry of every slice, twelve
+       entries at a time, and the pipeline model, which checks deadlock with a
+       replay queue of two entries and the slot reserve (``make model``).
+       Covered.
    * - R5
      - The BIRsp freed its entry at once, and the hold also matched the replay
        queue. A new request arriving with the BIRsp passed held request R1 to
@@ -90,8 +102,11 @@ what is left.
        request is also held when it matches a replay ahead of its write-back.
        A held request releases the set interlock as it leaves for the queue.
      - test=replay (three held requests and a new one presented with the BIRsp,
-       across both streams and on one) (runs r17 and r18), and the pipeline and
-       message models, which check order and progress (``make model``). Covered.
+       across both streams and on one) (runs r22 and r23), and since commit
+       8357192 a request held behind an older one for its line in a higher
+       replay slot, which catches slice survivor 23 of run r22 (the queue match
+       of slot 1 lost). The pipeline and message models check order and
+       progress (``make model``). Covered.
    * - R6
      - Requests A and B to one line arrive on streams 0 and 1 in the same
        cycle. The merge's round robin or a low ``mc_res0_ready`` let B's result
@@ -103,9 +118,9 @@ what is left.
      - Every bench run, whose reference model checks the order of each line's
        results within a stream and takes any order between streams, and
        test=replay (one line on both streams in one cycle, each result port held
-       in turn) (runs r17 and r18). Covered. One branch of the same-cycle
+       in turn) (runs r22 and r23). Covered. One branch of the same-cycle
        pairing in ``sf_top`` (line 223) is never taken in the bench (coverage of
-       run r18).
+       run r23).
    * - R7
      - Power-off waited for all eight slice pipelines to be empty in the same
        cycle under traffic, which happens in about 1e-7 of cycles, so the
@@ -119,8 +134,9 @@ what is left.
        the time to the acknowledgement.
      - test=power (power-off under two requests a cycle, with one result for
        each request, per-stream line order and the acknowledgement within the
-       Specification's bound) (runs r17 and r18), and ``make power-off-bound``
-       (five fills, each within the bound, run r19). Covered.
+       Specification's bound) (runs r22 and r23), and ``make power-off-bound``
+       (five fills, each within the bound, run r19, on RTL whose drain the
+       later clear and march change did not touch). Covered.
    * - R8
      - ``rst_pm_n`` alone with the slices on made the synchronized request
        show its reset value, and the sequencer saw a fall and started every
@@ -132,9 +148,9 @@ what is left.
        until the request has been sampled once after its release.
      - test=reset_pm (clk_pm reset in mid-traffic with the slices on and again
        off, a request at once after it, no BISnp, STATUS unchanged, and the
-       acknowledgement checked at every clk_pm edge) (runs r17 and r18).
+       acknowledgement checked at every clk_pm edge) (runs r22 and r23).
        Covered. A reset shorter than the crossing of the sampled flag is not
-       reached (coverage of run r18, ``sf_seq`` line 119).
+       reached (coverage of run r23, ``sf_seq`` line 119).
    * - R9
      - BIRsps for BISnps sent before a clk_core reset return up to 400 cycles
        later, after allocation has resumed (about 270 cycles), and free a new
@@ -146,7 +162,11 @@ what is left.
      - test=reset_core (clk_core reset in mid-storm with the host still
        answering, STRAY_COUNT checked against the reference model, power-on no
        earlier than 1,024 cycles after the reset, and a second reset with
-       requests waiting at the ports) (runs r17 and r18). Covered.
+       requests waiting at the ports) (runs r22 and r23). Since commit 4457e4b
+       it also resets clk_core during the power-off sweep and then powers on,
+       which fails a sweeper without a reset. Slice survivor 94 of run r22, the
+       reset of the sweeper's set counter lost, is proved to change no output
+       of the slice (run r26). Covered.
    * - R10
      - The kit's Liberty charges 1.345 pJ on every SRAM clock edge, enabled or
        not, which is 2.55 mW per SRAM with leakage and 25 times the plan's
@@ -154,14 +174,17 @@ what is left.
      - serious
      - Every SRAM clock passes its own clock gate, enabled by the chip enable.
        Sign-off's 2.69 pJ per clocked cycle is then above the requirements'
-       2.0 mW per every-cycle access, so no macro power is added.
-     - Sign-off's power and ir checks on the storm at both levels (run r17:
-       13.76 mW, 0.509%; run r18: 117.2 mW, 1.551% on VDD_SF), and
+       2.0 mW per every-cycle access, so no macro power is added. The clear
+       and the BIST march take a slice's eight SRAMs in turn, one a cycle, and
+       in them the two levels' drops on each rail must add up to at most 3%.
+     - Sign-off's power and ir checks on the storm at both levels (run r22:
+       13.31 mW, 0.357%; run r23: 113.5 mW, 1.533% on VDD_SF), and
        ``make sram-power`` (2.73 mW a macro at one access a cycle against 2.0
-       mW, run r19). Left: the clear and the BIST march, with every SRAM
-       accessed each cycle, are not yet in the power and IR analysis, and the
-       kit's view leaves out the address and data pins' internal energy (about
-       0.8 mW a macro).
+       mW, run r19). The march and clear with every SRAM busy summed to 4.46%
+       on VDD_SF (run r21). Taking the SRAMs in turn, a slice draws 15.7 mW and
+       the sum is 2.32% on VDD_SF and 1.75% on VSS (run r24,
+       ``make march-ir``). Left: the kit's view leaves out the address and
+       data pins' internal energy (about 0.8 mW a macro).
    * - R11
      - The pipeline had registers at edges 1 to 12, so results reached the
        port in cycle 12, exactly at the limit.
@@ -170,8 +193,8 @@ what is left.
        became the output port register at the east end. Results leave in cycle
        10, with two cycles spare.
      - test=latency (10 cycles on every slice and stream, the Specification's
-       value, held to at most 12 by sign-off's goal in run r18) (runs r17 and
-       r18). Covered.
+       value, held to at most 12 by sign-off's goal in run r23) (runs r22 and
+       r23). Covered.
    * - R12
      - 3,900 to 6,000 scan flops, hold buffers at the SRAM inputs and 8 to 24%
        growth in routing put the cells near 3,700 um2, 57% of a 101 x 161 um
@@ -180,12 +203,12 @@ what is left.
      - The first outline is 105 x 168 um and the die about 470 x 395 um. The
        outline is set at RTL freeze from routed figures at 53%.
      - Runs r01 and r02 (first synthesis, 29,869 cells; first placement, 5,068
-       um2 of cells at 51.1%), run r17 (routed, 5,057.6 um2 at 51.5%),
-       ``make check-util`` (51.1% of the outline, run r19) and the floorplan
-       check of CI (run r20). Left: the outline (114.3 x 182.8 um since run r02)
-       was not set again at RTL freeze. The die-area goals now in the limits
-       (slice 20,300 um2, top 210,000 um2) were not part of runs r17 and r18,
-       whose layouts measure 20,896 um2 and 215,514 um2.
+       um2 of cells at 51.1%) and run r17 (routed, 5,057.6 um2 at 51.5%). The
+       outline was set again from run r17's routed area at 53%: 112.482 x
+       180.09 um, routed at 52.6% with 4,966.6 um2 of cells (run r22), and a
+       die of 500.418 x 419.31 um (run r23). Both meet the die-area goals of
+       the limits (20,257 against 20,300 um2, and 209,830 against 210,000
+       um2), and the floorplan check of CI holds the utilization. Covered.
    * - R13
      - A BIRsp whose entry field was at or above ``TRACKER_DEPTH`` indexed past
        the tracker and read unknown values.
@@ -194,7 +217,7 @@ what is left.
      - test=stray (entries at and above TRACKER_DEPTH, entry 63, free entries, a
        wrong LD and a nonzero BITag[11:9] against a live entry, and strays in
        every cycle beside requests, with STRAY_COUNT checked against the
-       reference model) (runs r17 and r18). Covered.
+       reference model) (runs r22 and r23). Covered.
    * - R14
      - ``pm_slice_on_req`` fell during the power-up clear, and the sweepers
        read sets not yet cleared. A BIST packet during a drain was cut off by
@@ -205,7 +228,7 @@ what is left.
        steadily on and cleared.
      - test=power (request toggled during the drain and during the clear,
        LD_ENABLE and BIST writes during a drain and while off, and an LD_ENABLE
-       write during the clear, each answered ``CFG_ERR``) (runs r17 and r18).
+       write during the clear, each answered ``CFG_ERR``) (runs r22 and r23).
        Covered.
    * - R15
      - With an ICG enable or ``test_mode`` held at 1 by case analysis, OpenSTA
@@ -215,8 +238,9 @@ what is left.
      - The flow's SDC leaves ``test_mode``, ``scan_en`` and the gate enables
        free. Sign-off's modes set them.
      - ``signoff run --early`` at both levels in CI (run r20), sign-off's
-       constrained check with no unconstrained endpoint in any mode (runs r17
-       and r18), and flat timing through the slice pins (run r19). Covered.
+       constrained check with no unconstrained endpoint in any mode (runs r22
+       and r23), and flat timing through the slice pins (run r19, on the
+       layouts of runs r17 and r18). Covered.
    * - S1
      - LD 0 is at quota and owns only line C of a set whose lines A and B have
        BISnps outstanding. The replay queue holds A1, B1 and A2, and the BIRsps
@@ -230,7 +254,7 @@ what is left.
        then.
      - test=held_again (a replay held again, with B answered one to four cycles
        after A, three cases) and test=replay (replays of two lines with LD 0 at
-       its quota) (runs r17 and r18), and the message model, which fails on the
+       its quota) (runs r22 and r23), and the message model, which fails on the
        data property with the tracker match switched off (``make model``). Left:
        the slot that a replay keeps until the hold decision is checked by the
        pipeline model only. The bench test that the Models chapter gives for it,
@@ -246,7 +270,7 @@ what is left.
        has been accepted at a result port.
      - test=replay (a waiting grant and a later eviction of its line, in every
        slice and on both streams, where the reference model fails a BISnp for a
-       line that the host does not yet hold) (runs r17 and r18), and the message
+       line that the host does not yet hold) (runs r22 and r23), and the message
        and pipeline models (inclusion, ``make model``). Covered.
    * - S3
      - A clk_pm reset during a drain set the acknowledgement register to its
@@ -257,7 +281,7 @@ what is left.
        output register.
      - test=reset_pm (clk_pm reset 200 cycles into a drain while lines are still
        tracked, where an early fall of the acknowledgement fails the reference
-       model's power-off check) (runs r17 and r18). Covered.
+       model's power-off check) (runs r22 and r23). Covered.
    * - S4
      - The sweeper's accesses were outside the set interlock, so a lookup's
        write-back could restore a line that the sweep had just swept.
@@ -265,7 +289,7 @@ what is left.
      - Sweeper accesses take part in the set interlock in both directions.
      - test=power (requests to one set in six rounds during the power-off sweep,
        where the reference model fails a power-off that leaves a line tracked)
-       (runs r17 and r18), and the pipeline model (``make model``). Left: the
+       (runs r22 and r23), and the pipeline model (``make model``). Left: the
        bench does not offer lookups in each cycle around the sweeper's access to
        the set, as the Models chapter describes, so that timing rests on the
        pipeline model.
@@ -278,8 +302,8 @@ what is left.
        the clear after the march has finished.
      - test=bist (a BIST packet right behind a cached read and an LD-disable
        write on one stream, and traffic on both streams during the march) (runs
-       r17 and r18). Left: the refusal at the second check never occurs in the
-       bench (coverage of run r18, ``sf_seq`` line 306).
+       r22 and r23). Left: the refusal at the second check never occurs in the
+       bench (coverage of run r23, ``sf_seq`` line 306).
    * - S6
      - At power-on an untracked answer waiting at a result port was overtaken
        by a slice result for the same line.
@@ -288,6 +312,6 @@ what is left.
        has been accepted. The same hold is applied when requests return to the
        slices after BIST.
      - test=power (a result port held across power-on with an untracked answer
-       waiting, then a request to the same line) (runs r17 and r18). Left: no
+       waiting, then a request to the same line) (runs r22 and r23). Left: no
        test holds a result port across the end of a BIST, where the same hold
        applies.
