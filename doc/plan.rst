@@ -26,11 +26,11 @@ Levels
      - supply
    * - ``sf_top``
      - one
-     - about 23,500 placed instances (run r18: 23,555), ceiling 30,000
+     - about 24,000 placed instances (run r23: 23,793), ceiling 30,000
      - VDD
    * - ``sf_slice``
      - ``u_slice0`` to ``u_slice7``, written out
-     - about 34,000 placed instances (run r17: 33,915), ceiling 50,000, and
+     - about 33,000 placed instances (run r22: 33,308), ceiling 50,000, and
        eight SRAMs
      - VDD_SF
 
@@ -41,16 +41,16 @@ set from the placed sizes (see Slice area).
 ============ ========= ================================= ========== =========
 level        estimate  at synthesis                      placed     run
 ============ ========= ================================= ========== =========
-slice        25,000    29,154 cells, 6,359 registers     33,915     r17
-top          15,000    16,509 cells, 3,810 registers     23,555     r18
-filter       215,000   249,653 in sign-off's count       294,875    r17, r18
+slice        25,000    28,863 cells, 6,374 registers     33,308     r22
+top          15,000    16,510 cells, 3,810 registers     23,793     r23
+filter       215,000   247,326 in sign-off's count       290,257    r22, r23
 ============ ========= ================================= ========== =========
 
 Port buffers, the clock tree and timing repair in the layout add the difference
-between the synthesized and the placed count, about 4,800 cells in a slice and
-7,000 in the top. Sign-off's count over both levels takes the synthesized cells of the top
+between the synthesized and the placed count, about 4,400 cells in a slice and
+7,300 in the top. Sign-off's count over both levels takes the synthesized cells of the top
 and of eight slices without buffers and ties. The placed figure for the filter
-is 23,555 + 8 x 33,915, and it holds 64 SRAMs besides.
+is 23,793 + 8 x 33,308, and it holds 64 SRAMs besides.
 
 Every SRAM, clock gate, synchronizer and clamp is instantiated through a
 wrapper: ``sf_sram`` (``fakeram_256x64`` with its own clock gate),
@@ -555,30 +555,30 @@ placed R0 and the lower row MX, and every pin edge faces the spine.
 ============= ====== ================== ===================
 region        orient x (um)             y (um)
 ============= ====== ================== ===================
-die                  0 to 507.438       0 to 424.710
-lower row     MX     7.344 to 500.094   4.590 to 187.380
-spine                0 to 507.438       187.380 to 237.330
-upper row     R0     7.344 to 500.094   237.330 to 420.120
+die                  0 to 500.418       0 to 419.310
+lower row     MX     7.344 to 493.074   4.590 to 184.680
+spine                0 to 500.418       184.680 to 234.672
+upper row     R0     7.344 to 493.074   234.672 to 414.762
 ============= ====== ================== ===================
 
 ============= ========================= ====================
 instance      row                       x (um)
 ============= ========================= ====================
-``u_slice0``  lower                     7.344 to 121.662
-``u_slice1``  lower                     133.488 to 247.806
-``u_slice2``  lower                     259.632 to 373.950
-``u_slice3``  lower                     385.776 to 500.094
-``u_slice4``  upper                     7.344 to 121.662
-``u_slice5``  upper                     133.488 to 247.806
-``u_slice6``  upper                     259.632 to 373.950
-``u_slice7``  upper                     385.776 to 500.094
+``u_slice0``  lower                     7.344 to 119.826
+``u_slice1``  lower                     131.760 to 244.242
+``u_slice2``  lower                     256.176 to 368.658
+``u_slice3``  lower                     380.592 to 493.074
+``u_slice4``  upper                     7.344 to 119.826
+``u_slice5``  upper                     131.760 to 244.242
+``u_slice6``  upper                     256.176 to 368.658
+``u_slice7``  upper                     380.592 to 493.074
 ============= ========================= ====================
 
-The slice's outline grew from the first 105 x 168 um to 114.318 x 182.790 um
-once the placed cell area was known (see Slice area), so the die is 507.438 x
-424.710 um rather than the first 470 x 395 um. Slice origins lie on a 0.432 um
-grid so that the abstract's pins land on the top's tracks, and the channels
-are 11.826 um.
+The slice's outline grew from the first 105 x 168 um to 112.482 x 180.090 um
+once the routed cell area was known (see Slice area), so the die is 500.418 x
+419.310 um (209,830 um2, run r23) rather than the first 470 x 395 um. Slice
+origins lie on a 0.432 um grid so that the abstract's pins land on the top's
+tracks, and the channels are 11.934 um.
 
 Request, BISnp, BIRsp, power-manager, clock, reset and test pins are on the west
 end of the spine, and result pins on the east end beside the merge. The BISnp
@@ -641,17 +641,20 @@ Slice area
 item                        figure        basis
 =========================== ============= ==================================
 SRAMs                       5,618 um2     8 x 16.72 x 42 um (kit LEF)
-cells at placement          4,762 um2     run r08, scan flops included
-cells after routing         5,450 um2     estimate: 8 to 12% routing growth
-                                          and the SRAM inputs' hold buffers
-core at 53% utilization     20,900 um2    (5,618 + 5,450) / 0.53
-outline at 1.6:1            114.3 x 182.8 20,896 um2; the first plan was
-                            um            105 x 168 um for 3,700 um2 of cells
+cells and taps, routed      5,142 um2     run r17, the frozen RTL, in
+                                          sign-off's count (10,760 um2 with
+                                          the SRAMs)
+core at 53% utilization     20,300 um2    10,760 / 0.53
+outline at 1.6:1            112.5 x 180.1 2,083 sites by 667 rows, 20,258 um2;
+                            um            the first plan was 105 x 168 um for
+                                          3,700 um2 of cells
+routed at that outline      52.6%         run r22 (10,655 um2)
 ESD corner                  144 um2       12 x 12 um, no cells
 =========================== ============= ==================================
 
-Utilization counts macros and cells against the core. The outline is set at RTL
-freeze from the routed figures at 53%.
+Utilization counts macros and cells against the core. The outline was set at
+RTL freeze from the routed figures at 53%, and its area is a goal of the
+limits.
 
 Die, spine and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,9 +664,9 @@ item                      figure       basis
 ========================= ============ ==========================================
 channels between slices   12 um        the specification's maximum, no pins on
                                        the side edges
-die width                 507.4 um     4 x 114.3 + 3 x 11.8 = 492.8, and 7.3 um each end
+die width                 500.4 um     4 x 112.5 + 3 x 11.9 = 485.7, and 7.3 um each end
 spine depth               50 um        one row of bumps, and the bus tracks below
-die height                424.7 um     2 x 182.8 + 50 = 415.5, and 4.6 um each edge
+die height                419.3 um     2 x 180.1 + 50 = 410.2, and 4.6 um each edge
 spine tracks              about 1,800  M4 (50 / 0.048) and M6 (50 / 0.064)
 bus wires at a cut        about 750    estimate, at the middle of the spine
 ========================= ============ ==========================================
@@ -700,14 +703,15 @@ Chains stay inside one clock domain and one level. The slice has four chains,
 one for each of its ``scan_in`` and ``scan_out`` bits, and every one of its
 registers is on a chain, so the chain length follows from the register count.
 A length of about 1,500 flops was first estimated from the planned register
-count. Four balanced chains of the slice's 6,359 registers hold 1,589 to 1,590
-flops each, and that is the specified length.
+count. Four balanced chains of the slice's 6,374 registers hold 1,592 to 1,594
+flops each, and that is the specified length: no chain may hold more than its
+balanced share.
 
 ========== ============================= ================================ =====
 level      flops on chains               chains, flops each               run
 ========== ============================= ================================ =====
-slice      6,359                         4 on clk_core: 1,590, 1,590,     r19
-                                         1,590, 1,589
+slice      6,374                         4 on clk_core: 1,594, 1,594,     r22
+                                         1,594, 1,592
 top        3,796 of its own 3,810        3 on clk_core: 1,264, 1,264,     r19
                                          1,263, and 1 on clk_pm: 5
 ========== ============================= ================================ =====
@@ -818,9 +822,9 @@ At most 32% of the instances of each level may be SLVT cells, and so at most
 =============== ===================== ============ ================
 level           placed instances      SLVT at most SLVT (run r19)
 =============== ===================== ============ ================
-slice           33,915 (run r17)      10,852       0
-top             23,555 (run r18)      7,537        0
-filter          294,875               94,360       0
+slice           33,308 (run r22)      10,658       0
+top             23,793 (run r23)      7,613        0
+filter          290,257               92,882       0
 =============== ===================== ============ ================
 
 Port budgets
