@@ -862,16 +862,19 @@ period less the uncertainty (33 ps) and the external delay.
      - 5 ns
      - 4.97 ns
 
-The slice boundary is budgeted for the slice's own run as below. Slice outputs
-leave registers at the pin edge and cross up to 420 um of spine to the merge, so
-most of their cycle is given to the top. The routed slice's Liberty view
-replaces these budgets at the top, and flat timing checks the joined paths.
+The slice boundary is budgeted for the slice's own run as below, as 35% and
+45% of the period (``constraints/sf_slice.sdc``). Every input leaves a top
+register, in the request queue beside the slice or up to about 470 um along
+the spine. Slice outputs leave registers at the pin edge and cross the clamp
+and up to 400 um of spine to the merge or the arbiter. The routed slice's
+Liberty view replaces these budgets at the top, and flat timing checks the
+joined paths.
 
 =============== ================ ===========
 slice ports     external delay   inside
 =============== ================ ===========
-inputs          555 ps           523 ps
-outputs         778 ps           300 ps
+inputs          389 ps           689 ps
+outputs         500 ps           578 ps
 =============== ================ ===========
 
 The SRAM's arcs come from its typical view at every corner: 218 ps from clock to
