@@ -5,8 +5,11 @@ The slice outline was derived from run r17's cell, tap and SRAM area (about
 10,760 um2) at 53%: 2,083 sites by 667 rows, 112.482 x 180.09 um (20,258 um2,
 1.6:1), within the 20,300 um2 goal, with the ESD corner, the pin edge and the
 SRAM banks kept. Placement reached 51.3%, with no setup miss; the tree gave
-+95.6 ps at SS. Routing was clean (0 markers), and the new post-route ECO
-stage padded the fast corner's hold:
++95.6 ps at SS. Global routing left 37 gcell edges one track over their
+adjusted capacity, each with free tracks, and +53.5 ps at SS after repair
+(it reads wire delay pessimistically until extraction). Detailed routing was
+clean (0 markers), and the new post-route ECO stage padded the fast corner's
+hold:
 
 .. code-block:: text
 
