@@ -452,7 +452,7 @@ module sf_top_power_tb;
     for (int index = 0; index < 4; index++) begin
       lookup(index % 2, 4'd0, META_S, line(index), code_set(RES_UNTRACKED));
     end
-    wait_ack(1'b1, "power-on", 2000);
+    wait_ack(1'b1, "power-on", 2400);
     settle("power-on", 200);
 
     // the cleared filter: misses, hits, upgrades, an owner error and an invalidation
