@@ -52,7 +52,7 @@ endef
 SLICE := $(BUILD)/sf_slice
 SLICE_RTL ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_SDC ?= constraints/sf_slice.sdc
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+COMMON_TCL := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
 SLICE_TCL := $(wildcard flow/slice/*.tcl)
 
 define slice_env
