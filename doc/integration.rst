@@ -11,9 +11,11 @@ Specification.
 The figures below come from the slice's sign-off run r22 and the top's sign-off
 run r23, both at the 53% outline, and from the IR runs of the BIST march, r21
 before and r24 after the clear and the march were made to take the SRAMs in
-turn. Figures of the project's own checks that have not been repeated on these
-layouts are those of run r19, on the layouts of runs r17 and r18. Each table or
-sentence names its run, so that it can be refreshed from a later one.
+turn. The release run r27 rebuilt the same layouts from a clean checkout
+(identical DEFs), signed both levels off with the release bars, collected the
+hand-off views and ran the project's own checks on them; the four-state power
+runs were repeated in run r29 after a testbench limit was raised. Each table
+or sentence names its run.
 
 Hand-off views
 --------------
@@ -26,8 +28,10 @@ that level checks.
 The manifest ``MANIFEST.tsv`` gives each file's level, view, size and MD5
 checksum, and the run that made it: the commit of the checkout, marked
 ``-dirty`` when the tree held uncommitted changes, and the run name given on
-make's command line (``make handoff HANDOFF_RUN=r23``, ``unnamed`` otherwise).
+make's command line (``make handoff HANDOFF_RUN=r27``, ``unnamed`` otherwise).
 ``MD5SUMS`` holds the same checksums and the manifest's own, for ``md5sum -c``.
+The release views are those of run r27, made at commit 2113ed2 and read back
+there by ``make handoff-check`` with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +256,9 @@ of setup slack at SS (``mc_res1_data[19]``) and +68.1 ps of hold slack at FF
 The slice boundary has budgets of its own for the slice's run: inputs arrive by
 35% of the cycle (389 ps) and outputs are required by 45% (500 ps). At the top
 the slice is timed by its Liberty view. Flat timing of both netlists with their
-parasitics gave +63.2 ps of setup slack at SS and +29.3 ps of hold slack at FF
-on paths through a slice pin (run r19, on the layouts of runs r17 and r18). It
-has not been repeated on the layouts of runs r22 and r23.
+parasitics gave +72.9 ps of setup slack at SS and +14.5 ps of hold slack at
+FF, and +107.2 ps of setup and +14.5 ps of hold on paths through a slice pin
+(run r27).
 
 Clocks
 ------
@@ -583,8 +587,7 @@ clk_core reset ends. The testbench checks every power-on against this bound
 Power-off depends on how full the filter is and on the hosts' answer time. For a
 full filter, idle request ports and hosts that answer 400 cycles after each
 BISnp, power-off took 47,122 clk_core cycles (52.4 us) against a bound of 56,921
-(run r19). The turn-taking clear and march came later and do not change the
-drain. While the slices are off, every request gets an untracked answer from
+(run r27). While the slices are off, every request gets an untracked answer from
 the top.
 
 During BIST the top answers every request with an untracked result, for the
@@ -630,9 +633,8 @@ been tested.
        start of power-on.
      - bench test ``power``
 
-The case of a reset during the power-off sweep joined the testbench after runs
-r22 and r23. A four-state simulation of the RTL from reset leaves no control
-output of the block unknown (run r19). In scan shift the reset synchronizers are
+A four-state simulation of the RTL from reset leaves no control output of the
+block unknown (run r27). In scan shift the reset synchronizers are
 bypassed and the reset pins drive the flops directly, so both resets must be
 held high during shift.
 
@@ -644,9 +646,8 @@ reads 0. In shift, ``test_mode`` and ``scan_en`` are high, both clock pins run
 at 100 MHz, every clock gate is on, every clamp is open, both resets are held
 high, and both supplies must be on, because 32 of the chains lie in the slices.
 Each slice's four chains are balanced over its 6,374 registers. The chain
-lengths below were traced through the final netlists of runs r22 and r23, with
-the inversions along each slice chain. The top's chains are those of run r19,
-whose shift simulation found the same lengths and the inversions given.
+lengths and inversions below are those that the shift simulation of the
+release's final netlists traced and checked (run r27, no mismatch).
 
 =============== ======================= ========= ===================== =========
 scan pins       chains                  clock     flops each            inverting
@@ -661,8 +662,7 @@ That is 36 chains and 54,788 flops. An inverting chain delivers the complement
 of what was shifted in. The top's 14 reset synchronizer flops are not on any
 chain. The SRAMs are not on the chains either. BIST tests them, started through
 the configuration registers with every LD disabled and zero occupancy. Scan is
-checked by a shift simulation through every chain (run r19, on the netlists of
-runs r17 and r18, whose slice chains held 1,589 to 1,590 flops), and no test
+checked by a shift simulation through every chain (run r27), and no test
 pattern set is delivered.
 
 What the chip provides
@@ -704,16 +704,8 @@ Not checked
   Liberty views at SS and FF also contain: SRAM timing and the slack of paths
   through the SRAMs (run r22), the power and IR drop of both levels in the
   storm and in the march (runs r22, r23 and r24), and the SRAM power of
-  2.73 mW a macro at one access a cycle (run r19), which leaves out the address
+  2.72 mW a macro at one access a cycle (run r27), which leaves out the address
   and data pins' internal energy (about 0.8 mW more).
-* The hand-off views of the layouts of runs r22 and r23 have not yet been
-  collected by ``make handoff`` or read back by ``make handoff-check``. The
-  views in the build, and the top's abstract and Liberty among them, are still
-  those of the layouts of runs r17 and r18.
-* The own checks of run r19 that the sign-off command does not make were not
-  repeated on the RTL and layouts of runs r22 and r23: the scan shift
-  simulation, the four-state runs, flat timing and the power-off bound. The
-  clamp check and the chain trace above were.
 * The clock insertion delay through both levels is not measured.
 * Clock-domain crossings were not searched in shift mode (runs r22 and r23).
 * Runs r22 and r23 were made level by level. One ``make signoff`` run of the
