@@ -1,0 +1,32 @@
+r25: further DRC draws on the release layouts
+=============================================
+
+Sign-off's drc check runs the kit's deck on a drawn fifth of the die's 10 um
+windows, favouring those that hold more wires. Two further draws at each level
+(``signoff run ... --only drc --seed 2`` and ``--seed 3``, each with its own
+``--out``) ran on the layouts of runs r22 and r23, which are byte for byte
+those of the release run r27. ``make drc-windows`` lists the windows of each
+draw from its window clips and counts their union (the folder ``slice_r21``
+holds run r22's sign-off):
+
+.. code-block:: text
+
+   /var/cache/kd/so/slice_r21/drc: 46 windows, 46 not drawn before
+   /var/cache/kd/so/slice_drc_seed2/drc: 46 windows, 30 not drawn before
+   /var/cache/kd/so/slice_drc_seed3/drc: 46 windows, 14 not drawn before
+   drc_windows: 3 runs drew 90 of the die's 228 windows (39.5%), 12 columns by 19 rows
+
+============ =========== ============ ============ ==============================
+level        draw        windows      markers      not judged (stock rules)
+============ =========== ============ ============ ==============================
+sf_slice     first       46 of 228    0            22,535 in 13 rules
+sf_slice     seed 2      46           0            21,807 in 11 rules
+sf_slice     seed 3      46           0            22,251 in 11 rules
+sf_top       first       429 of 2,142 0            335,263 in 17 rules
+============ =========== ============ ============ ==============================
+
+No draw found a marker outside the rules that stock blocks break too. At the
+slice, the three draws checked 90 of the 228 windows; the other 138 were not
+checked. At the top, the two further draws were started on the release layouts
+(``top_drc_seed2b``, ``top_drc_seed3b``) and had not finished when this record
+was written, so only the first draw's 429 of 2,142 windows count here.

@@ -10,130 +10,154 @@ request distribution, result merge, BISnp arbiter, configuration, power
 sequencer and the clamps.
 
 ![sf_top routed: eight slices around the spine, signal wiring below the power mesh](doc/images/sf_top_routed.png)
+![sf_slice routed: SRAM banks at the far edge, pins on the spine edge](doc/images/sf_slice_routed.png)
 
-The picture is made by `make picture-routed` from the routed top of run r18.
+The pictures are made by `make picture-routed` and `make picture-slice-routed`
+from the layouts of release run r27.
 
-**Both levels pass the sign-off command in full.** The slice's run r17 and
-the top's run r18 say SIGNOFF PASS, the top's with the levels check that
-reads r17, and every own check below passes on the same netlists and layouts
-(RTL of commit df43f49, run r19). These runs were made level by level from an
-empty build folder; one `make signoff` run of the whole, which is the
-project's sign-off, has not been made yet. Misses of
-estimates and targets outside the sign-off command are listed under Open.
+## Release 1.0
+
+**Signed off.** Release 1.0 is commit 2113ed2. From a clean checkout with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release` (run r27) built
+both levels, their hand-off views and the readback check, and ran the sign-off
+command with `--release` at `sf_slice` and at `sf_top`: both said SIGNOFF
+PASS, with the die-area goals, the record and, at the top, the levels check.
+Of the 37 steps of the run (2 h 20 min), 35 passed, every bad input among
+them failing as it must. Two failed on a limit of their own testbench, which
+still waited 2,000 cycles for power-on where the clear now takes 2,048: the
+four-state power runs of the RTL and of the final netlists.
+The limit was raised to the Specification's bound (commit 7cb1fbd, a test
+file alone), and both passed on the same build (run r29). The layouts are
+identical to those of runs r22 and r23 (same DEF checksums), so the DRC draws
+of run r25 are of the release layouts. The figures below come from run r27
+unless a row names another run.
+
+| level | checks | setup at SS | hold at FF | die | run |
+|---|---|---|---|---|---|
+| `sf_slice` | SIGNOFF PASS, 29 checks | +101.5 ps | +14.0 ps | 112.482 x 180.09 um, 20,257 um2 (goal 20,300) | r27 |
+| `sf_top` | SIGNOFF PASS, 30 checks, levels on the slice run | +72.6 ps | +14.8 ps | 500.418 x 419.31 um, 209,830 um2 (goal 210,000) | r27 |
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), slice | slack >= 0 | +99.2 ps, every mode | r17 |
-| hold at FF, slice | slack >= 0 | +13.4 ps, every mode | r17 |
-| setup at SS, top | slack >= 0 | +69.0 ps, every mode | r18 |
-| hold at FF, top | slack >= 0 | +14.9 ps, every mode | r18 |
-| setup and hold across both levels, flat | slack >= 0 | +63.2 ps at SS, +13.3 ps at FF (+29.3 ps on paths into a slice) | `make flat-timing`, r19 |
-| SLVT share | at most 32% of instances | 0% at each level and in total (RVT and LVT only) | `make check-vt`, r19 |
-| static IR drop, slice | 0.6% at storm power (its share of 3% at 1.25 x storm power) | 0.509% | r17 |
-| static IR drop, top | 1.8% at storm power, each net | VDD 0.22%, VDD_SF 1.55%, VSS 0.88% | r18 |
-| lookup latency, unloaded | at most 12 cycles | 10 cycles (`FIGURE lookup_latency_cycles 10`) | bench `test=latency`, r18 |
-| evictions per slice per 1,000 cycles | at least 80 (one per 12.5 cycles) | 85 (`FIGURE slice_evictions_per_kcycle 85`) | bench `test=storm`, r18 |
+| setup at SS (0.63 V, 100 C), slice | slack >= 0 | +101.5 ps, every mode | r27 |
+| hold at FF, slice | slack >= 0 | +14.0 ps, every mode | r27 |
+| setup at SS, top | slack >= 0 | +72.6 ps, every mode | r27 |
+| hold at FF, top | slack >= 0 | +14.8 ps, every mode | r27 |
+| setup and hold across both levels, flat | slack >= 0 | +72.9 ps at SS, +14.5 ps at FF (+107.2 ps setup and +14.5 ps hold on paths across the slice boundary) | `make flat-timing`, r27 |
+| SLVT share | at most 32% of instances | 0% at each level and in total (RVT and LVT only) | `make check-vt`, r27 |
+| static IR drop in the storm, slice | 0.6% (its share of 3% at 1.25 x storm power) | VDD 0.34%, VSS 0.36% | r27 |
+| static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | r27 |
+| static IR drop in the BIST march and its clear, both levels | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% (VSS 0.55% + 1.20% = 1.75%) | `make march-ir`, r27 |
+| lookup latency, unloaded | at most 12 cycles | 10 cycles | bench `test=latency`, r27 |
+| evictions per slice per 1,000 cycles | at least 80 (one per 12.5 cycles) | 85 | bench `test=storm`, r27 |
 | tracker match and hold decision | one cycle | one cycle (edge 5 of the pipeline) | bench `test=replay`, `test=held_again` |
-| slice outputs through clamps | every output | 840 of 840, each gate on its clamp's enable (scan outputs on `test_mode`) | `make check-clamps`, r19 |
-| four-state run of the final netlists through drain, power-off, traffic, power-up and clear | no top output unknown | 3,294 cycles, 84 results right, 0 unknown | `make fourstate-netlist`, r19 |
-| SRAM power, accessed every cycle | 2.0 mW a macro (estimate) | 2.73 mW a macro (2.65 to 2.85), typical-only view | `make sram-power`, r19 |
-| slice utilization | 53% | 51.1% of the outline (51.5% in sign-off's count) | `make check-util`, r19 |
-| slice scan chains | about 1,500 flops each, four a slice | 1,589 to 1,590 | `make scan-shift-slice`, r19 |
-| slice size | about 25,000 instances (estimate) | 29,154 cells at synthesis, 33,915 placed | r17 |
-| top size | about 15,000 instances (estimate) | 16,509 cells at synthesis, 23,555 placed | r18 |
-| whole block | about 215,000 placed instances (estimate) | 249,653 cells over both levels in sign-off's count | r18 |
+| slice outputs through clamps | every output | 840 of 840, each gate on its clamp's enable (scan outputs on `test_mode`) | `make check-clamps`, r27 |
+| four-state run of the final netlists through drain, power-off, traffic, power-up and clear | no top output unknown | 6,154 cycles, 84 results right, 0 unknown | `make fourstate-netlist`, r29 |
+| slice outline | 53% utilization, about 1.6:1, at most 20,300 um2 | 112.482 x 180.09 um, 20,257 um2, 52.6% in sign-off's count (52.3% by `make check-util`) | r27 |
+| die | eight slices, channels of at most 12 um, 50 um spine, at most 210,000 um2 | 500.418 x 419.31 um, 209,830 um2, channels 11.934 um | r27 |
+| slice scan chains | four balanced chains | four chains of 1,594, 1,594, 1,594 and 1,592 flops, non-inverting | `make scan-shift-slice`, r27 |
+| SRAM power, accessed every cycle | 2.0 mW a macro (estimate) | 2.72 mW a macro (1.36 times), typical-only view | `make sram-power`, r27 |
+| slice size | about 25,000 instances (estimate) | 28,863 cells at synthesis, 33,308 placed | r27 |
+| top size | about 15,000 instances (estimate) | 16,510 cells at synthesis, 23,793 placed | r27 |
+| whole block | about 215,000 placed instances (estimate) | 247,326 cells over both levels in sign-off's count, 290,257 placed | r27 |
 
 Figures come from the runs named, listed in `runs/runs.csv` with the commit
 that each run built, and a short record of each run that decided something.
 
 ## The project's own checks
 
-These cover what the sign-off command does not measure. Each was seen to fail
-on a bad input from `tests/cases/` (the targets ending in `-bad`, and the
-others named in `scripts/signoff.sh`).
+These cover what the sign-off command does not measure. `make signoff` runs
+each, and each was seen to fail on a bad input from `tests/cases/` (the
+targets named in `scripts/signoff.sh` that must fail).
 
 | check | make target | result | run |
 |---|---|---|---|
-| scan shift through every chain of the final netlists | `scan-shift-slice`, `scan-shift-top` | 4 chains and 6,359 flops in the slice, 36 chains and 54,668 flops in the top with its slices, no mismatch | r19 |
-| four-state run of the final netlists | `fourstate-netlist` | 0 unknown; results and snoops right | r19 |
-| four-state reset and power runs of the RTL | `fourstate-rtl`, `fourstate-power-rtl` | 0 unknown | r19 |
-| flat timing, both netlists with each slice's SPEF by instance path, SS and FF, every mode | `flat-timing` | pass, figures in the table above | r19 |
-| SLVT share per level and in total | `check-vt` | 0% | r19 |
-| slice utilization against 53% | `check-util` | 51.1%, within 3 points | r19 |
-| every slice output through a clamp | `check-clamps` | 840 of 840 | r19 |
-| SRAM power against 2.0 mW | `sram-power` | 2.73 mW, 1.36 times the estimate | r19 |
-| power-off time against the Specification's bound | `power-off-bound` | five fills, each within the bound (32,824 cycles against 42,675 for a full filter and a fast host) | r19 |
-| BIST finds exactly the SRAM with a stuck cell | `bist-stuck` | pass | r19 |
+| hand-off views read back as integration reads them | `handoff-check` | 27 view comparisons, 3 access routes with 0 violations, 12 GDS comparisons, 0 failed | r27 |
+| scan shift through every chain of the final netlists | `scan-shift-slice`, `scan-shift-top` | 4 chains and 6,374 flops in the slice, 36 chains and 54,788 flops in the top with its slices, no mismatch | r27 |
+| four-state run of the final netlists | `fourstate-netlist` | 0 unknown; results and snoops right (failed in r27 on its own testbench's power-on limit, repeated after the fix) | r29 |
+| four-state reset and power runs of the RTL | `fourstate-rtl`, `fourstate-power-rtl` | 0 unknown (the power run repeated as the netlist's) | r27, r29 |
+| flat timing, both netlists with each slice's SPEF by instance path, SS and FF, every mode | `flat-timing` | pass, figures in the table above | r27 |
+| SLVT share per level and in total | `check-vt` | 0% at each level and in total (RVT and LVT only) | r27 |
+| slice utilization within one point of 53% | `check-util` | 52.3% | r27 |
+| every slice output through a clamp | `check-clamps` | 840 of 840, each gate on its clamp's enable (scan outputs on `test_mode`) | r27 |
+| SRAM power against 2.0 mW | `sram-power` | 2.72 mW a macro (1.36 times) | r27 |
+| power-off time against the Specification's bound | `power-off-bound` | five fills, each within the bound (47,122 cycles against 56,921 for a full filter and a slow host) | r27 |
+| BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
+| IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
+| proofs of two mutants that the bench can't see | `mutant-proofs` | pass (run r26's proofs repeated) | r27 |
+| DRC windows that sign-off's draws covered | `drc-windows` | slice: 90 of 228 windows in three draws; top: see Open | r25 |
 
 ## Closed
 
-- Specification (`doc/`), review table with findings R1 to R15 and S1 to S6,
-  and the protocol models (`make model`), which pass with every rule on.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+  (`doc/design_review.rst`) with findings R1 to R15 and S1 to S6 and the test
+  or run that covers each, integration notes (`doc/integration.rst`), and the
+  protocol models (`make model`), which pass with every rule on.
 - RTL of both levels and the self-checking testbench with its reference
-  model. Sign-off's bench, coverage (98.6% of lines and 97.2% of branches at
-  the slice, 98.8% and 97.4% at the top), mutants and gate-level simulation
-  pass at both levels, and coverage is part of CI.
+  model. Sign-off's bench, coverage, mutants and gate-level simulation pass at
+  both levels, and the function checks run in CI.
 - Constraints for both levels and every mode, each timing exception with its
   reason.
-- Both levels routed to GDS, with scan, clock trees, the VDD_SF grid of the
-  slice and the split M8 and M9 mesh of the top fed at the bumps. Slice: run
-  r17. Top: run r18. DRC, LVS, routing, IR drop, power and every timing
-  check pass in sign-off.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, each
-  corner written in a session of its own from constraints without driving
-  cells, routed and synthesized netlists, SPEF, mode SDCs and the UPF of both
-  levels (`power/`), with a manifest of checksums and the run that made them.
-  `make handoff-check` reads them back as integration does and compares them.
-- `make signoff` rebuilds both levels from a clean checkout, runs the
-  sign-off command at each and every own check, and checks that each bad
-  input still fails.
+- Both levels routed to GDS at the 53% outline, with scan, clock trees, the
+  VDD_SF grid of the slice and the split M8 and M9 mesh of the top fed at the
+  bumps, a post-route ECO stage that logs what it changed, and the top's
+  floorplan reading its power domains, supplies and isolation from the UPF.
+- The clear and the BIST march take a slice's SRAMs in turn, one a cycle: with
+  every SRAM busy they put 4.46% on the switched rail (run r21), now 2.32%
+  (run r24).
+- Hand-off views (`make handoff`): GDS, LEF with open pins, Liberty at SS, TT
+  and FF (each corner written in a session of its own), routed and synthesized
+  netlists, SPEF, mode SDCs and the UPF of both levels, with a manifest of
+  checksums and the run that made them; `make handoff-check` reads them back.
+- `make signoff` builds both levels from a clean checkout, runs the sign-off
+  command at each and every own check, and checks that each bad input still
+  fails. Release 1.0 is its run r27 with `--release`.
 
 ## Open
 
-Open sign-off items are listed in `signoff/pending` while there are any, and
-the known misses of the floorplan and scan targets in `flow/pending`.
+No sign-off item is open (there is no `signoff/pending`), and `flow/pending`
+lists no miss of the floorplan and scan targets. What is open lies outside
+the sign-off command:
 
-- Sizes above the requirements' estimates. The slice is 33,915 placed cells
-  against about 25,000 and the top 23,555 against about 15,000, so the
-  outlines grew: slice 114.3 x 182.8 um and die 507.4 x 424.7 um, against the
-  architecture's 105 x 168 um and 470 x 395 um. Nothing was padded or cut.
-- The slice's four scan chains hold 1,589 to 1,590 flops against about 1,500,
-  because the slice has 6,359 registers and the chain count is fixed
-  (`flow/pending`).
-- SRAM power at every-cycle access is 2.73 mW a macro by the kit's view,
-  above the requirements' estimate of 2.0 mW; the address and data pins'
-  internal energy is not counted in that view, which would add about
-  0.8 mW. Sign-off's power and IR analysis use the view with the storm's
-  activity. The clear after power-up and BIST access every SRAM each cycle
-  and are not covered by the IR analysis.
-- Mutants that survive change nothing that the Specification defines at the
-  ports: slice 30, 94 and 95, and top 32, 92 and 97, with the reasons in run
-  r16's record, and top 8 (run r18), which inverts test_mode at one scan
-  output gate, where the slice's RTL drives a constant. The last two
-  survivors that slowed the sweeper are caught since commit 2a62f62 (run r20,
-  slice 29 of 30 and 18 of 20).
-- The UPF is read by no tool of the flow (the router's reader takes only a
-  subset of its commands) and has not been checked against the netlists.
-- DRC: sign-off runs the deck on a drawn fifth of the die's 10 um windows
-  (439 of 2,193 at the top, 46 of 228 at the slice); the rest was not
-  checked.
+- Sizes above the requirements' estimates: the slice has 33,308 placed cells
+  against about 25,000 and the top 23,793 against about 15,000, so the
+  outlines are larger than the architecture's first 105 x 168 um and 470 x
+  395 um. Nothing was padded or cut.
+- SRAM power at every-cycle access is above the requirements' 2.0 mW by the
+  kit's view, and that view charges no internal energy to the address and data
+  pins (about 0.8 mW more). SRAM timing and power in every figure rest on the
+  kit's typical-only view and are estimates.
+- In the march a slice draws 1.18 times its storm power, mostly in registers
+  that load every cycle, so the top's own IR check in the march run reads
+  1.81% on VDD_SF against the 1.8% share that was set for the storm. The
+  requirement (3% over both levels, at up to 1.25 times the storm's power) is
+  met; loading the bank ports only for the SRAM in turn would take the march
+  below the storm, and is not done.
+- UPF: the three supply regions stay hand-drawn (the router's reader gives a
+  domain one rectangle), it inserts no isolation (the clamps are AND2 cells,
+  which `make check-clamps` checks), and the slice's own UPF is read by no
+  tool.
+- DRC: sign-off draws a fifth of the die's 10 um windows; with two more draws
+  at each level, the slice's three draws covered 90 of its 228 windows (39.5%, run r25) and the top's first draw 429 of its 2,142; the top's two further draws had not finished at this commit were checked, and the rest was not.
+- Mutants that survive: slice 30 and 93 and top 8, 31, 92 and 93 change
+  nothing that the Specification defines at the ports (reasons in the records
+  of runs r22 and r23); slice 94 is proved equivalent at the slice's outputs,
+  and top 98 at the tag path under the sequencer's rule that no stall follows
+  a sweep grant, of which two links were read from the RTL and not proved
+  (run r26). The message of commit 4457e4b says that its bench test catches
+  slice survivor 94; it catches a sweeper without any reset, a stronger edit.
 - With both result streams busy, port-to-port latency is 11 to 12 cycles;
   the 12-cycle limit is for an unloaded filter, where it is 10.
 - The power-off bound's allowances for lost bank cycles and the set
   interlock are derived from the RTL and not measured.
-- SRAM timing and power in every figure rest on the kit's typical-only view
-  and are estimates.
 
 ## RTL freeze
 
-The RTL was frozen at commit df43f49. The runs r17 and r18 and every own
-check were made on it. Since the freeze, an RTL change needs a reason from a
-report, a review or a failing test. The last two changes before it came from
-runs: the reset synchronizer's bypass in kit cells (commit 8add935, the reset
-crossing of run r14) and the scan output gates (commit df43f49, the four-state
-run of run r16's netlists).
+The RTL was frozen at commit df43f49 and changed once since, with a report as
+the reason: the clear and the BIST march take the SRAMs in turn (commit
+e8b07c6, the IR drop of run r21). Runs r22 to r27 were made on it.
 
 ## Using it
 
@@ -141,17 +165,21 @@ The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst` (synthesis, place and route, simulation and equivalence),
 all installed on the machine.
 
-- Test command (CI): `bash .ci/run`, which runs `make ci` (about 20 minutes):
+- Test command (CI): `bash .ci/run`, which runs `make ci` (about 35 minutes, run r28):
   sign-off's lock, design, bench, mutants and coverage checks at both levels,
   the slice flow through global placement with its layout and target checks,
   equivalence of that netlist with the RTL, and `signoff run --early` at both
   levels.
 - `make signoff`: both levels from a clean checkout to GDS and the hand-off
-  views, the sign-off command at each level and every own check (about three
-  hours).
+  views, the sign-off command at each level and every own check
+  (2 h 20 min on 15 cores for run r27). `SIGNOFF_ARGS=--release` applies the release
+  bars, and `HANDOFF_RUN=NAME` names the run in the manifest.
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode
   SDCs and UPF of both levels in `build/handoff/`, with `MANIFEST.tsv`.
 - `make handoff-check`: the hand-off views read back, routed to and compared
   (about half a minute).
-- `make slice-final`, `make top-final`: the layouts, each stage saved.
+- `make slice-final`, `make top-final`: the layouts, each stage saved and
+  rerun only when the content of its inputs changes.
+- `make march-ir`, `make drc-windows`, `make mutant-proofs`: the march IR
+  sum, the DRC windows of sign-off runs, the mutant proofs.
 - `make model`: the protocol models (outside CI).
