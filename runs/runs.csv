@@ -28,3 +28,4 @@ r26,2026-12-20,9440f41,both,mutant proofs,,,,,,,,,slice survivor 95 proved equal
 r27,2026-12-20,2113ed2,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 2 h 20 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 and r23; 35 of 37 steps (two four-state power runs failed on their testbench limit)
 r28,2026-12-20,f562cbf,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in about 35 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 17 of 20
 r29,2026-12-20,7cb1fbd,both,own checks,,,,,,,,,four-state power runs of the RTL and the final netlists repeated on the r27 build after the power-on limit was raised: 0 unknown
+r30,2026-12-20,0c86c00,both,CI,,,,,,,,,make ci on a fresh clone of the release records' commit: 8 of 8 steps in about 22 min
