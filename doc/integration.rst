@@ -684,9 +684,10 @@ Not checked
 -----------
 
 * DRC ran on a drawn fifth of the 10 um windows, 46 of 228 in the slice (run
-  r22) and 429 of 2,142 at the top (run r23). Two more draws were made at each
-  level, and a later run records the union of the three draws
-  (``make drc-windows``). The windows outside that union were not checked.
+  r22) and 429 of 2,142 at the top (run r23). With two more draws at each
+  level, 90 of the slice's windows and 872 of the top's were checked, none
+  with a marker (run r25, ``make drc-windows``). The other windows were not
+  checked.
   Markers in the rules that stock blocks also break are not judged (22,535 in
   13 rules in the slice, run r22, and 335,263 in 17 rules at the top, run r23).
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'

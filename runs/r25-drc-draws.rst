@@ -15,6 +15,10 @@ holds run r22's sign-off):
    /var/cache/kd/so/slice_drc_seed2/drc: 46 windows, 30 not drawn before
    /var/cache/kd/so/slice_drc_seed3/drc: 46 windows, 14 not drawn before
    drc_windows: 3 runs drew 90 of the die's 228 windows (39.5%), 12 columns by 19 rows
+   /var/cache/kd/release_build/signoff/sf_top/drc: 429 windows, 429 not drawn before
+   /var/cache/kd/so/top_drc_seed2b/drc: 429 windows, 249 not drawn before
+   /var/cache/kd/so/top_drc_seed3b/drc: 429 windows, 194 not drawn before
+   drc_windows: 3 runs drew 872 of the die's 2142 windows (40.7%), 51 columns by 42 rows
 
 ============ =========== ============ ============ ==============================
 level        draw        windows      markers      not judged (stock rules)
@@ -23,10 +27,13 @@ sf_slice     first       46 of 228    0            22,535 in 13 rules
 sf_slice     seed 2      46           0            21,807 in 11 rules
 sf_slice     seed 3      46           0            22,251 in 11 rules
 sf_top       first       429 of 2,142 0            335,263 in 17 rules
+sf_top       seed 2      429          0            338,360 in 17 rules
+sf_top       seed 3      429          0            335,697 in 17 rules
 ============ =========== ============ ============ ==============================
 
-No draw found a marker outside the rules that stock blocks break too. At the
-slice, the three draws checked 90 of the 228 windows; the other 138 were not
-checked. At the top, the two further draws were started on the release layouts
-(``top_drc_seed2b``, ``top_drc_seed3b``) and had not finished when this record
-was written, so only the first draw's 429 of 2,142 windows count here.
+No draw found a marker outside the rules that stock blocks break too. The
+first draw of the top is that of the release run r27. At the slice the three
+draws checked 90 of the 228 windows, and at the top 872 of the 2,142 (each top
+draw took about 80 minutes on seven cores); the other windows, 138 and 1,270,
+were not checked. The draw favours windows with more wires, so later draws
+repeat many of the first's.

@@ -23,7 +23,7 @@ r21,2026-12-20,df43f49,both,march IR,,,,,,,,,IR in the first BIST march and its 
 r22,2026-12-20,e8b07c6,sf_slice,route+signoff,33308,4966.6,52.6,101.5,0,14.0,0,0,outline 112.482 x 180.09 um at 53%; clear and march one SRAM a cycle; ECO 27 cells; full sign-off PASS (28 checks); mutants 28 of 30 and 18 of 20
 r23,2026-12-20,e8b07c6,sf_top,route+signoff,23793,3320.3,,72.6,0,14.8,0,0,die 500.418 x 419.31 um; UPF read at the floorplan; full sign-off PASS (29 checks) with levels on r22; IR VDD 0.20% VDD_SF 1.53% VSS 1.02%
 r24,2026-12-20,e8b07c6,both,march IR,,,,,,,,,IR in the first BIST march and its clear on r22 and r23: slice 15.7 mW 0.51%; top VDD_SF 1.81%; sum 2.32% within 3%
-r25,2026-12-20,e8b07c6,both,DRC draws,,,,,,,,,slice seeds 2 and 3: 0 markers; 90 of 228 windows over three draws; top seeds 2 and 3 not finished at the time of the record
+r25,2026-12-20,e8b07c6,both,DRC draws,,,,,,,,,seeds 2 and 3 at both levels: 0 markers; 90 of 228 slice windows and 872 of 2142 top windows over three draws
 r26,2026-12-20,9440f41,both,mutant proofs,,,,,,,,,slice survivor 95 proved equal at the slice; top survivor 97 proved equal at the tag path with no stall after a sweep grant (the sequencer keeps allocation off during a sweep)
 r27,2026-12-20,2113ed2,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 2 h 20 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 and r23; 35 of 37 steps (two four-state power runs failed on their testbench limit)
 r28,2026-12-20,f562cbf,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in about 35 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 17 of 20
