@@ -135,8 +135,10 @@ is left.
      - test=power (power-off under two requests a cycle, with one result for
        each request, per-stream line order and the acknowledgement within the
        Specification's bound) (runs r22 and r23), and ``make power-off-bound``
-       (five fills, each within the bound, run r19, on RTL whose drain the
-       later clear and march change did not touch). Covered.
+       (five fills with the request ports idle and ten power-offs with
+       lookups during the sweep, each within the bound). The bound was
+       corrected after a power-off with lookups exceeded the earlier one, and
+       both benches check the corrected bound. Covered.
    * - R8
      - ``rst_pm_n`` alone with the slices on made the synchronized request
        show its reset value, and the sequencer saw a fall and started every

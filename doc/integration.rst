@@ -584,10 +584,12 @@ clk_pm cycles of the request, and no earlier than 1,024 clk_core cycles after a
 clk_core reset ends. The testbench checks every power-on against this bound
 (runs r22 and r23).
 
-Power-off depends on how full the filter is and on the hosts' answer time. For a
-full filter, idle request ports and hosts that answer 400 cycles after each
-BISnp, power-off took 47,122 clk_core cycles (52.4 us) against a bound of 56,921
-(run r27). While the slices are off, every request gets an untracked answer from
+Power-off depends on how full the filter is, on the hosts' answer time and on
+the lookups during the sweep. For a full filter, idle request ports and hosts
+that answer 400 cycles after each BISnp, power-off took 47,122 clk_core cycles
+(52.4 us, run r27). The Specification's bound for that fill is now 92,929
+cycles, corrected for lookups, which can hold back every BISnp behind earlier
+results of its slice. While the slices are off, every request gets an untracked answer from
 the top.
 
 During BIST the top answers every request with an untracked result, for the

@@ -468,25 +468,98 @@ both ``mc_res*_ready`` held high:
      - 2,304 clk_core cycles and 4 clk_pm cycles, and no earlier than 1,024
        clk_core cycles after a clk_core reset ends
    * - power-off
-     - max(N + H + 10, ceil(V / 36) x (H + 10) + 288) + V + 5,760 clk_core
-       cycles and 4 clk_pm cycles, where V is the largest count of valid
-       entries in one slice and N the count in all slices when the request
-       falls, and H is the host's longest BIRsp delay in cycles
+     - max(N + 12V + H + 100, ceil(V / 36) x (H + 112) + 720) + V + 6,376
+       clk_core cycles and 4 clk_pm cycles, where V is the largest count of
+       valid entries in one slice and N the count in all slices when the
+       request falls, and H is the host's longest BIRsp delay in cycles
 
 All eight slices share the one BISnp port, which sends one BISnp a cycle, so
-with a fast host the port sets the pace and the sweep takes about N cycles.
-With a slow host the 36 tracker entries of the fullest slice set it instead,
-because an entry is allocated again H + 10 cycles after its last allocation,
-and the first round of entries of every slice waits up to 288 cycles at the
-port. The sweeper's own cycles are added in full, because they overlap these
-waits only in part. A set visit takes 3 cycles, an occupied set adds 1 for its
-write-back, and each valid entry adds 1 for its tracker entry. The bound takes
-the sweeper to win its bank at least every second cycle against lookups and to
-wait at most 5 cycles on the set interlock, which gives 9 cycles a set and 2
-more for an occupied set. The remaining 128 cycles cover the sequencer's own
-steps and the results still in flight when the request ports are held. A full
-filter (V = 4,096, N = 32,768) gives 56,884 cycles (about 63 us) with H = 400
-and 42,638 cycles (about 47 us) with H = 4.
+with a fast host the port sets the pace. Lookups during the sweep slow it
+further, because no BISnp leaves ahead of an earlier result of its own slice.
+With a slow host the 36 tracker entries of the fullest slice set the pace
+instead. The sweeper's own cycles are added in full, because they overlap these
+waits only in part. Each term has its reason in the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - term
+     - cycles
+     - reason
+   * - result at the head of the merge
+     - 10
+     - A result waits in its slice's holding register (``sf_merge``) until
+       the round-robin grant of its result port (``sf_result_port``) reaches
+       it. Each port has ten sources (eight slices, the top's answers and
+       configuration), and its skid entry stays empty while ``mc_res*_ready``
+       is high.
+   * - entry's wait in the slice
+     - 90
+     - A tracker entry offers its BISnp only when the results pending in its
+       slice at allocation have been taken by the top (``entry_ahead`` in
+       ``sf_tracker``). These are at most 8, the result credits of
+       ``sf_hash``, and they follow the one in the holding register through
+       the head of the merge.
+   * - BISnp's wait at the arbiter
+     - 11
+     - A BISnp new at ``sf_bisnp_arb`` waits for every result of its slice
+       then in the top (``in_top``). The last of them entered a cycle earlier,
+       so it is taken within 9 more cycles, and the port counts it as left 2
+       cycles after that.
+   * - BISnp term
+     - N + 12V + 90 + H + 10
+     - The port sends N BISnps. Each BISnp of the fullest slice adds its
+       arbiter wait and one cycle for the registered round-robin grant, its
+       first entry waits in the slice, and the last BIRsp returns H + 10
+       cycles after its BISnp.
+   * - tracker term
+     - ceil(V / 36) x (H + 112) + 720
+     - An entry is allocated again after its wait in the slice, its arbiter
+       wait and grant, and H + 10 cycles for the BISnp and the BIRsp. The
+       first round of every slice waits up to 288 cycles at the port, and up
+       to 36 x 12 behind its own slice's arbiter waits.
+   * - set interlock
+     - 4
+     - One lookup to the sweeper's next set can stand in stages 4 to 7 when
+       the sweeper moves to it. ``sf_hash`` keeps one lookup a set in the
+       pipeline and the sweeper's lock stops the rest, and no stall occurs
+       during the sweep because allocation is stopped.
+   * - bank lost before the read
+     - 4
+     - Every lookup that asks for a cached state claims its bank in stage 7,
+       4 cycles after its read, even when it is then denied (``sf_victim``),
+       and the claim beats the sweeper (``sf_tag``). Once the sweeper requests
+       the bank no lookup reads it, so at most the 4 lookups issued before
+       can claim it. This includes the case where the sweeper waited on the
+       interlock behind a lookup that claims no bank (a miss asking for state
+       I, or a hit of another LD), because it does not request the bank while
+       it waits.
+   * - bank lost before the write-back
+     - 1
+     - Lookups to the bank issue while the sweeper reads and captures the
+       set, and their claims fall after its write-back. Only a lookup issued
+       in the cycle before a read granted at once claims the bank in the
+       write-back's first cycle.
+   * - sweeper term
+     - 11 x 512 + occupied sets + V
+     - An empty set visit is 3 cycles, 4 on the interlock and 4 lost before
+       the read. An occupied set adds 1 for its write-back, whose lost cycle
+       excludes any lost before the read, and each valid entry adds 1 for its
+       tracker entry.
+   * - sequencer and drain
+     - 232
+     - The sequencer's own steps take under 32 cycles. When the request ports
+       are held, one slice has at most 20 requests in flight (2 in each
+       ingress, 4 in its spine queue, 2 at its set-hash input, 8 credited in
+       its pipeline, 2 past its output register), and their results leave its
+       holding register one at a time, each within 10 cycles.
+
+With every set occupied the sweeper term and the constant give V + 6,376. A
+full filter (V = 4,096, N = 32,768) gives 92,892 cycles (about 103 us) with
+H = 400 and 92,496 cycles with H = 4, where the BISnp term is the larger. The
+tracker term is the larger above H = 606 for a full filter, and above H = 352
+with one full slice.
 
 When the request ports are idle, ``s2m_bisnp_ready`` is high and only one
 slice holds valid entries, too few to fill its tracker, neither the BISnp port
@@ -497,21 +570,89 @@ slice and H = 40, this is 3 x 512 + 256 + 256 + 50 + 128 = 2,226 clk_core
 cycles and 4 clk_pm cycles, which the testbench's power run checks.
 
 ``make power-off-bound`` fills the filter and measures the power-off time
-against this bound, with the request ports idle during the sweep:
+against this bound, first with the request ports idle during the sweep and
+then with lookups offered on both ports from the start of the sweep until the
+acknowledgement falls. Random lookups go to any slice and set, hit a filled
+line three times in four, and ask for any state on a miss. Aimed lookups ask
+for state A in the set after the one that the sweeper of their slice is
+visiting, or in another set of that set's bank, so that the sweeper finds its
+next set still in the pipeline and its bank claimed by write-backs. Order
+lookups are misses asking for state A. Stream 0 turns through every slice and
+stream 1 through every slice but slice 0, so that slice 0's results wait at
+result port 0 behind the other slices' results while its BISnps wait for them.
+The figures come from ``make power-off-bound`` in run r32.
 
-================================ ====== ====== ===== ========== ========
-fill                             V      N      H     measured   bound
-================================ ====== ====== ===== ========== ========
-every slice full                 4,096  32,768 4     32,824     42,675
-every slice full                 4,096  32,768 278   33,219     43,013
-every slice full                 4,096  32,768 400   47,122     56,921
-one slice full                   4,096  4,096  4     6,196      14,003
-one line in every set            512    4,096  4     4,155      10,419
-================================ ====== ====== ===== ========== ========
+===================== =========================== ====== ====== ===== ========== ========
+fill                  lookups                     V      N      H     measured   bound
+===================== =========================== ====== ====== ===== ========== ========
+every slice full      none                        4,096  32,768 4     32,824     92,533
+every slice full      none                        4,096  32,768 400   47,122     92,929
+every slice full      none                        4,096  32,768 607   70,719     93,195
+one slice full        none                        4,096  4,096  4     6,196      63,861
+one line in every set none                        512    4,096  4     4,155      17,269
+every slice full      random                      4,096  32,768 4     32,887     92,533
+every slice full      random                      4,096  32,768 400   48,867     92,929
+every slice full      aimed at slice 0            4,096  32,768 4     32,860     92,533
+every slice full      aimed at each slice in turn 4,096  32,768 400   47,374     92,929
+one slice full        random                      4,096  4,096  4     14,137     63,861
+one slice full        aimed at slice 3 (empty)    4,096  4,096  4     6,232      63,861
+one line in every set aimed at slice 3            512    4,096  4     4,191      17,269
+one slice full        order                       4,096  4,096  4     19,478     63,861
+one slice full        order                       4,096  4,096  400   47,545     69,597
+every slice full      order                       4,096  32,768 4     32,851     92,533
+===================== =========================== ====== ====== ===== ========== ========
 
 The measured and bound figures count the 4 clk_pm cycles as 37 clk_core
-cycles. The allowances for lost bank cycles and the set interlock are derived
-from the RTL and not measured, because no lookups run during these sweeps.
+cycles. At H = 607 the tracker term of a full filter first exceeds its BISnp
+term. The lookups' timing differs between simulators: a build of these runs
+with Verilator measures 13,966 cycles for one full slice with random lookups,
+10,423 with order lookups and H = 4, 47,482 with order lookups and H = 400, and
+70,710 for H = 607. The smallest margin of any run is 24% (H = 607), so no
+case passes by the simulator's choice.
+
+The testbench follows every sweeper's state and measures each set visit: the
+cycles on the set interlock, the bank cycles lost in a row before the read and
+before the write-back, and the visit's own cycles, which leave out the waits
+for a free tracker entry. It also measures the waits behind earlier results:
+how long a tracker entry waits for the results ahead of it in its slice, and
+how long a BISnp waits at the arbiter. The largest figures of any slice are:
+
+============================ ========= ======= =========== ========= =============== ========= =========
+lookups and fill             interlock lost    lost before empty set occupied set    entry's   BISnp's
+                             wait      before  write-back  visit     visit beyond    wait in   wait at
+                                       read                          its entries     the slice arbiter
+============================ ========= ======= =========== ========= =============== ========= =========
+allowance                    4         4       1           11        12              90        11
+none, every fill             0         0       0           3         4               0         0
+random, every slice full     0 and 4   3 and 4 1           \-        7 and 8         38 and 47 9
+aimed, every slice full      4         3 and 2 1           \-        10 and 9        3 and 30  2 and 8
+random, one slice full       4         4       1           7         8               45        9
+aimed at the empty slice 3   4         3       0           10        4               0         0
+aimed, one line in every set 4         3       1           \-        10              3         2
+order, one slice full        4         2       1           7         5               15 and 17 9
+order, every slice full      4         4       1           \-        10              31        9
+============================ ========= ======= =========== ========= =============== ========= =========
+
+Where a row stands for two runs, its figures are given for H = 4 and H = 400
+in that order. Every figure is within its allowance, and every run passes. An
+empty set of 11 cycles and an occupied set 12 cycles beyond its entries need
+4 lookups to the sweeper's bank behind an interlocking lookup that claims no
+bank, which no run reached. In the order run with one full slice and H = 4,
+slice 0's BISnps waited 15,279 cycles in all at the arbiter, 3.7 cycles a
+BISnp against the 11 allowed, and its sweeper waited 12,977 cycles for a free
+tracker entry.
+
+The earlier bound, max(N + H + 10, ceil(V / 36) x (H + 10) + 288) + V +
+5,760, took the tracker entry's life to be H + 10, and allowed 5 cycles on
+the interlock, 1 lost bank cycle in a row, 9 cycles for an empty set and 11
+beyond its entries for an occupied set. With one slice full and random
+lookups the power-off took 14,137 cycles against its 14,003 (13,966 in a
+build of the same run with Verilator). The sweeper's own cycles stayed within
+the term for them, but it waited 7,669 cycles for a free tracker entry,
+because every BISnp waited for earlier results of its slice, so an entry
+outlived H + 10 cycles. Runs with lookups also lost 4 bank cycles in a row
+before a read and took 10 cycles for an empty set. The bound and the
+allowances above were corrected for these findings from the RTL.
 
 The top's floorplan reads the UPF through the router's reader before the rows
 are made. The reader makes VDD, VDD_SF and VSS with their ports, joins the

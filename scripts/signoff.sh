@@ -76,7 +76,8 @@ step bist-stuck make bist-stuck
 step mutant-proofs make mutant-proofs
 final="CLAMP_NETLIST=build/sf_top/final/sf_top.v VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def UTIL_DEF=build/sf_slice/final/sf_slice.def"
 for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shift-bad-sim \
-  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short top-floorplan-bad-upf handoff-check-bad \
+  fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short power-off-bound-tight power-off-bound-monitor \
+  top-floorplan-bad-upf handoff-check-bad \
   mutant-proof-reset-bad mutant-proof-mask-bad mutant-proof-branch-bad; do
   step $bad must_fail make $bad $final
 done

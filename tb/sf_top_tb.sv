@@ -447,9 +447,11 @@ module sf_top_tb;
       total += valid;
       if (valid > largest) largest = valid;
     end
-    port_pace = total + host_delay + 10;
-    tracker_pace = ((largest + TRACKER_DEPTH - 1) / TRACKER_DEPTH) * (host_delay + 10) + 288;
-    return (port_pace > tracker_pace ? port_pace : tracker_pace) + largest + 5760;
+    // each BISnp of the fullest slice may wait 12 cycles behind its slice's
+    // results, and an entry up to 90 cycles more in the slice
+    port_pace = total + 12 * largest + host_delay + 100;
+    tracker_pace = ((largest + TRACKER_DEPTH - 1) / TRACKER_DEPTH) * (host_delay + 112) + 720;
+    return (port_pace > tracker_pace ? port_pace : tracker_pace) + largest + 6376;
   endfunction
 
   // sweeper's walk of the slowest slice

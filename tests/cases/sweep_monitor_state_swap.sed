@@ -1,0 +1,2 @@
+s/INVALIDATE = 3'd4;/INVALIDATE = 3'd5;/
+s/ALLOCATE = 3'd5;/ALLOCATE = 3'd4;/

@@ -83,7 +83,7 @@ targets named in `scripts/signoff.sh` that must fail).
 | slice utilization within one point of 53% | `check-util` | 52.3% | r27 |
 | every slice output through a clamp | `check-clamps` | 840 of 840, each gate on its clamp's enable (scan outputs on `test_mode`) | r27 |
 | SRAM power against 2.0 mW | `sram-power` | 2.72 mW a macro (1.36 times) | r27 |
-| power-off time against the Specification's bound | `power-off-bound` | five fills, each within the bound (47,122 cycles against 56,921 for a full filter and a slow host) | r27 |
+| power-off time against the Specification's bound | `power-off-bound` | fifteen power-offs, five with the request ports idle and ten with lookups during the sweep, each within the bound (48,867 cycles against 92,929 for a full filter, random lookups and a slow host) | r32 |
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
 | proofs of two mutants that the bench can't see | `mutant-proofs` | pass (run r26's proofs repeated) | r27 |
@@ -151,8 +151,10 @@ the sign-off command:
   slice survivor 94; it catches a sweeper without any reset, a stronger edit.
 - With both result streams busy, port-to-port latency is 11 to 12 cycles;
   the 12-cycle limit is for an unloaded filter, where it is 10.
-- The power-off bound's allowances for lost bank cycles and the set
-  interlock are derived from the RTL and not measured.
+- The power-off bound's longest set visits (11 cycles for an empty set, 12
+  beyond its entries for an occupied one) and its waits behind earlier
+  results (90 cycles in the slice, 11 at the BISnp arbiter) are derived from
+  the RTL. No run reached them (10, 10, 47 and 9 at most).
 
 ## RTL freeze
 
