@@ -78,7 +78,9 @@ final="CLAMP_NETLIST=build/sf_top/final/sf_top.v VT_TOP=build/sf_top/final/sf_to
 for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shift-bad-sim \
   fourstate-rtl-bad fourstate-open-clamp-rtl power-off-bound-short power-off-bound-tight power-off-bound-monitor \
   top-floorplan-bad-upf handoff-check-bad \
-  mutant-proof-reset-bad mutant-proof-mask-bad mutant-proof-branch-bad; do
+  mutant-proof-reset-bad mutant-proof-mask-bad mutant-proof-branch-bad \
+  mutant-proof-grant-bad mutant-proof-stall-bad mutant-proof-start-bad mutant-proof-sequencer-bad \
+  mutant-proof-chain-bad mutant-proof-wiring-bad; do
   step $bad must_fail make $bad $final
 done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
