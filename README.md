@@ -148,14 +148,24 @@ the sign-off command:
   and top 98 at the tag path under the rule that no stall follows a sweep
   grant (run r26), a rule now proved in every slice of the top (run r33).
   That proof models the clock gate from the kit's Liberty, and the tag-path
-  equivalence starts with every register at 0. The message of commit 4457e4b says that its bench test catches
-  slice survivor 94; it catches a sweeper without any reset, a stronger edit.
+  equivalence starts with every register at 0. The message of commit 4457e4b
+  says that its bench test catches slice survivor 94; it catches a sweeper
+  without any reset, a stronger edit.
 - With both result streams busy, port-to-port latency is 11 to 12 cycles;
   the 12-cycle limit is for an unloaded filter, where it is 10.
 - The power-off bound's longest set visits (11 cycles for an empty set, 12
   beyond its entries for an occupied one) and its waits behind earlier
   results (90 cycles in the slice, 11 at the BISnp arbiter) are derived from
   the RTL. No run reached them (10, 10, 47 and 9 at most).
+- The power-off bound was exceeded with lookups during the sweep (14,137
+  cycles against 14,003, run r32) and was derived again, which nearly doubles
+  it for a full filter (92,929 cycles with a slow host). Most of the increase
+  comes from the BISnp arbiter, which holds a BISnp behind every result of its
+  slice then in the top, later ones included. Holding it only behind results
+  older than its own entry would shorten power-off under load; that RTL change
+  is not made. The same power-offs built with Verilator measure different
+  times with lookups (10,423 against 19,478 in one case), and the cause was
+  not investigated.
 
 ## RTL freeze
 
