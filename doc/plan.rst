@@ -604,11 +604,12 @@ every slice full      order                       4,096  32,768 4     32,851    
 
 The measured and bound figures count the 4 clk_pm cycles as 37 clk_core
 cycles. At H = 607 the tracker term of a full filter first exceeds its BISnp
-term. The lookups' timing differs between simulators: a build of these runs
-with Verilator measures 13,966 cycles for one full slice with random lookups,
-10,423 with order lookups and H = 4, 47,482 with order lookups and H = 400, and
-70,710 for H = 607. The smallest margin of any run is 24% (H = 607), so no
-case passes by the simulator's choice.
+term. The lookups' addresses come from ``$random`` with a seed, whose sequence
+differs between simulators, so a build of these runs with Verilator offers
+other lookups. It measures 13,966 cycles for one full slice with random
+lookups, 10,423 with order lookups and H = 4, 47,482 with order lookups and
+H = 400, and 70,710 for H = 607, all within the bound. The smallest margin of
+any run is 24% (H = 607).
 
 The testbench follows every sweeper's state and measures each set visit: the
 cycles on the set interlock, the bank cycles lost in a row before the read and

@@ -68,11 +68,15 @@ What was not checked
 The structure of the bound (the larger of the BISnp and tracker terms, plus
 the sweeper's cycles) is reasoned as before and not proved cycle by cycle. No
 run reached the 11-cycle empty set, the 90-cycle wait in the slice or the
-11-cycle wait at the arbiter (10, 47 and 9 at most). The lookups' timing
-differs between simulators: the same runs built with Verilator measured
-13,966 cycles for one full slice with random lookups and 10,423 for the order
-lookups at H = 4, against 14,137 and 19,478 here. The cause of the
-difference was not investigated. Only four cases were built with Verilator,
-and each measured within the bound there too. A BISnp that waited only for
+11-cycle wait at the arbiter (10, 47 and 9 at most). The same runs built with
+Verilator measured 13,966 cycles for one full slice with random lookups and
+10,423 for the order lookups at H = 4, against 14,137 and 19,478 here. The
+lookups' addresses come from ``$random`` with a seed, and the two simulators
+give different sequences for one seed (768, 248, 902 against 331, 222, 321
+for seed 1, modulo 1,000), so the two builds offer different lookups. The
+clock phases do not explain it: with a clk_core period of 1.110 and of
+1.112 ns the simulator of this run measured 19,477 and 19,478 cycles. Only
+four cases were built with Verilator, and each measured within the bound
+there too. A BISnp that waited only for
 results older than its own entry would remove most of the 12-cycle term,
 which is an RTL change and was not made.

@@ -163,9 +163,10 @@ the sign-off command:
   comes from the BISnp arbiter, which holds a BISnp behind every result of its
   slice then in the top, later ones included. Holding it only behind results
   older than its own entry would shorten power-off under load; that RTL change
-  is not made. The same power-offs built with Verilator measure different
-  times with lookups (10,423 against 19,478 in one case), and the cause was
-  not investigated.
+  is not made. The bench's lookups come from `$random` with a seed, whose
+  sequence differs between simulators, so a Verilator build of the same
+  power-offs runs other lookups and measures other times (10,423 against
+  19,478 in one case, both within the bound).
 
 ## RTL freeze
 
