@@ -29,5 +29,6 @@ r27,2026-12-20,2113ed2,both,release signoff,,,,,,,,,make signoff --release from 
 r28,2026-12-20,f562cbf,both,CI,,,,,,,,,make ci on a fresh clone: 8 of 8 steps in about 35 min; mutants slice 29 of 30 and 18 of 20; top 28 of 30 and 17 of 20
 r29,2026-12-20,7cb1fbd,both,own checks,,,,,,,,,four-state power runs of the RTL and the final netlists repeated on the r27 build after the power-on limit was raised: 0 unknown
 r30,2026-12-20,0c86c00,both,CI,,,,,,,,,make ci on a fresh clone of the release records' commit: 8 of 8 steps in about 22 min
+r31,2026-12-20,a1c5948,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 2 h 23 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 r23 r27; 37 of 37 steps passed
 r32,2026-12-20,f88d34e,sf_top,power-off bound,,,,,,,,,fifteen power-offs (ten with lookups during the sweep) within the corrected bound; the earlier bound was exceeded at 14137 against 14003 with one full slice and random lookups
 r33,2026-12-20,b147d93,both,mutant proofs,,,,,,,,,the condition of top survivor 98's proof (no stall after a sweep grant) proved as six properties from any power-up through the top's wiring; six bad inputs fail

@@ -27,10 +27,15 @@ them failing as it must. Two failed on a limit of their own testbench, which
 still waited 2,000 cycles for power-on where the clear now takes 2,048: the
 four-state power runs of the RTL and of the final netlists.
 The limit was raised to the Specification's bound (commit 7cb1fbd, a test
-file alone), and both passed on the same build (run r29). The layouts are
-identical to those of runs r22 and r23 (same DEF checksums), so the DRC draws
-of run r25 are of the release layouts. The figures below come from run r27
-unless a row names another run.
+file alone), and both passed on the same build (run r29).
+
+Run r31 repeated the whole `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit a1c5948, which holds that fix, and all 37 steps passed:
+SIGNOFF PASS at both levels with the goals, the record and the levels check,
+and every own check and bad input. Its figures are those of run r27, line for
+line. The layouts of runs r22, r23, r27 and r31 are identical (same DEF
+checksums), so the DRC draws of run r25 are of the release layouts. The
+figures below come from run r27 unless a row names another run.
 
 | level | checks | setup at SS | hold at FF | die | run |
 |---|---|---|---|---|---|
