@@ -39,8 +39,8 @@ figures below come from run r27 unless a row names another run.
 
 | level | checks | setup at SS | hold at FF | die | run |
 |---|---|---|---|---|---|
-| `sf_slice` | SIGNOFF PASS, 29 checks | +101.5 ps | +14.0 ps | 112.482 x 180.09 um, 20,257 um2 (goal 20,300) | r27 |
-| `sf_top` | SIGNOFF PASS, 30 checks, levels on the slice run | +72.6 ps | +14.8 ps | 500.418 x 419.31 um, 209,830 um2 (goal 210,000) | r27 |
+| `sf_slice` | SIGNOFF PASS, 29 checks | +101.5 ps | +14.0 ps | 112.482 x 180.09 um, 20,257 um2 (goal 20,300) | r27, r31 (a1c5948) |
+| `sf_top` | SIGNOFF PASS, 30 checks, levels on the slice run | +72.6 ps | +14.8 ps | 500.418 x 419.31 um, 209,830 um2 (goal 210,000) | r27, r31 (a1c5948) |
 
 ## Targets
 
