@@ -2,6 +2,10 @@
 .PHONY: mutant-proof-reset-bad mutant-proof-mask-bad mutant-proof-branch-bad
 .PHONY: mutant-proof-links mutant-proof-grant-bad mutant-proof-stall-bad mutant-proof-start-bad
 .PHONY: mutant-proof-sequencer-bad mutant-proof-chain-bad mutant-proof-wiring-bad
+.PHONY: mutant-proof-top8 mutant-proof-top31 mutant-proof-scan-bad mutant-proof-over-bad
+.PHONY: mutant-proof-release-bad mutant-proof-stopped-bad
+.PHONY: mutant-proof-top92 mutant-proof-slice30 mutant-proof-slice93 mutant-proof-top93
+.PHONY: mutant-proof-loss-bad mutant-proof-clear-data-bad mutant-proof-idle-bad mutant-proof-clear-steps-bad
 
 BUILD ?= build
 
@@ -22,7 +26,8 @@ mutant-proof-%: export LIB_FILES := $(SS_LIBS)
 mutant-proof-%: export MACRO_LIB_FILES := $(SRAM_LIB)
 mutant-proof-%: export DONT_USE := $(DONT_USE)
 
-mutant-proofs: mutant-proof-slice95 mutant-proof-top97 mutant-proof-links
+mutant-proofs: mutant-proof-slice95 mutant-proof-top97 mutant-proof-links mutant-proof-top8 \
+  mutant-proof-top31 mutant-proof-top92 mutant-proof-slice30 mutant-proof-slice93 mutant-proof-top93
 
 # Slice survivor 95: the sweeper's set register loses its reset. The sweeper
 # is proved equal with sweep_set seen only while sweep_lock is high, and the
@@ -119,3 +124,145 @@ mutant-proof-chain-bad:
 mutant-proof-wiring-bad:
 	$(VARIANT) $(MUTANTS)/bad_wiring/variant rtl/sf_top.sv tests/cases/top_slice_reset_core_only.args
 	$(PROPERTY) $(WIRING) $(MUTANTS)/bad_wiring/proof sf_top $(MUTANTS)/bad_wiring/variant/files.f $(CHECKS)/top_slice_check.sv
+
+# Top survivor 8: the scan output gate of chain 2 in the clamp of slice 5
+# takes test_mode inverted. The clamp is proved equal with the slice's scan
+# outputs low, and every clamp of the top is proved to see them low.
+mutant-proof-top8:
+	$(VARIANT) $(MUTANTS)/top8/original rtl/sf_clamp.sv $(EDITS)/clamp_scan_low.args
+	$(VARIANT) $(MUTANTS)/top8/mutant rtl/sf_clamp.sv \
+	  $(EDITS)/top8_scan_gate_inverted.args,$(EDITS)/clamp_scan_low.args
+	$(VARIANT) $(MUTANTS)/top8/plain
+	$(call run_mutant_proof,$(MUTANTS)/top8/clamp,sf_clamp,replace,$(MUTANTS)/top8/original/files.f,$(MUTANTS)/top8/mutant/files.f)
+	$(PROPERTY) --keep rtl/sf_top.sv --keep rtl/sf_slice.sv $(MUTANTS)/top8/scan sf_top \
+	  $(MUTANTS)/top8/plain/files.f $(CHECKS)/clamp_scan_check.sv
+
+# Top survivor 31: a quota step of two from one above the quota leaves the
+# LD over its quota for a cycle. Only a sweep release makes such a step, and
+# the cycle after it allocates nothing while the sequencer holds allocation
+# off. Victim selection is proved equal with a release seen only while
+# allocation is off or in reset, and with its write-back words and tracker
+# entry seen only while valid. The slice is proved to read those only while
+# valid, with either victim selection, and to give a release only while
+# allocation is off or in reset. The top gives every slice that rule
+# (mutant-proof-links).
+RELEASE := --assume $(CHECKS)/sweep_release_check.sv --assume $(CHECKS)/slice_chain_check.sv \
+  --keep rtl/sf_slice.sv
+
+mutant-proof-top31:
+	$(VARIANT) $(MUTANTS)/top31/original rtl/sf_victim.sv \
+	  $(EDITS)/victim_release_while_stopped.args,$(EDITS)/victim_words_when_valid.args
+	$(VARIANT) $(MUTANTS)/top31/mutant rtl/sf_victim.sv \
+	  $(EDITS)/top31_over_two_steps.args,$(EDITS)/victim_release_while_stopped.args,$(EDITS)/victim_words_when_valid.args
+	$(VARIANT) $(MUTANTS)/top31/plain
+	$(VARIANT) $(MUTANTS)/top31/plain_words rtl/sf_victim.sv $(EDITS)/victim_words_when_valid.args
+	$(VARIANT) $(MUTANTS)/top31/mutant_plain rtl/sf_victim.sv $(EDITS)/top31_over_two_steps.args
+	$(VARIANT) $(MUTANTS)/top31/mutant_words rtl/sf_victim.sv \
+	  $(EDITS)/top31_over_two_steps.args,$(EDITS)/victim_words_when_valid.args
+	$(INVARIANT) --ports $(MUTANTS)/top31/victim sf_victim $(MUTANTS)/top31/original/files.f $(MUTANTS)/top31/mutant/files.f
+	$(call run_mutant_proof,$(MUTANTS)/top31/slice,sf_slice,replace,$(MUTANTS)/top31/plain/files.f,$(MUTANTS)/top31/plain_words/files.f)
+	$(call run_mutant_proof,$(MUTANTS)/top31/slice_mutant,sf_slice,replace,$(MUTANTS)/top31/mutant_plain/files.f,$(MUTANTS)/top31/mutant_words/files.f)
+	$(PROPERTY) $(MUTANTS)/top31/release sf_sweep $(MUTANTS)/top31/plain/files.f $(CHECKS)/sweep_release_check.sv
+	$(PROPERTY) $(RELEASE) $(MUTANTS)/top31/stopped sf_slice $(MUTANTS)/top31/plain/files.f $(CHECKS)/victim_release_check.sv
+
+# Each must fail: a slice whose scan outputs follow its scan inputs, a quota
+# step of one that leaves the LD over its quota (under the same conditions as
+# survivor 31), the sweeper's state kept through a reset, and one slice's
+# victim selection always allowed to allocate.
+mutant-proof-scan-bad:
+	$(VARIANT) $(MUTANTS)/bad_scan/variant rtl/sf_slice.sv tests/cases/slice_scan_through.args
+	$(PROPERTY) --keep rtl/sf_top.sv --keep rtl/sf_slice.sv $(MUTANTS)/bad_scan/proof sf_top \
+	  $(MUTANTS)/bad_scan/variant/files.f $(CHECKS)/clamp_scan_check.sv
+
+mutant-proof-over-bad:
+	$(VARIANT) $(MUTANTS)/bad_over/original rtl/sf_victim.sv \
+	  $(EDITS)/victim_release_while_stopped.args,$(EDITS)/victim_words_when_valid.args
+	$(VARIANT) $(MUTANTS)/bad_over/mutant rtl/sf_victim.sv \
+	  tests/cases/victim_over_one_step.args,$(EDITS)/victim_release_while_stopped.args,$(EDITS)/victim_words_when_valid.args
+	$(INVARIANT) --ports $(MUTANTS)/bad_over/victim sf_victim $(MUTANTS)/bad_over/original/files.f $(MUTANTS)/bad_over/mutant/files.f
+
+mutant-proof-release-bad:
+	$(VARIANT) $(MUTANTS)/bad_release/variant rtl/sf_sweep.sv tests/cases/sweep_state_reset_lost.args
+	$(PROPERTY) $(MUTANTS)/bad_release/proof sf_sweep $(MUTANTS)/bad_release/variant/files.f $(CHECKS)/sweep_release_check.sv
+
+mutant-proof-stopped-bad:
+	$(VARIANT) $(MUTANTS)/bad_stopped/variant rtl/sf_slice.sv tests/cases/slice_allocation_always.args
+	$(PROPERTY) $(RELEASE) $(MUTANTS)/bad_stopped/proof sf_slice $(MUTANTS)/bad_stopped/variant/files.f $(CHECKS)/victim_release_check.sv
+
+# Top survivor 92: a victim taken from an invalid way also counts a loss for
+# LD 11 when the way's LD field is 11. Victim selection is proved equal when
+# an invalid victim's LD field is 0, which holds while every invalid entry
+# in the SRAMs is all zeros (not proved here).
+mutant-proof-top92:
+	$(VARIANT) $(MUTANTS)/top92/original rtl/sf_victim.sv $(EDITS)/victim_invalid_ld_zero.args
+	$(VARIANT) $(MUTANTS)/top92/mutant rtl/sf_victim.sv \
+	  $(EDITS)/top92_loss_any_way.args,$(EDITS)/victim_invalid_ld_zero.args
+	$(call run_mutant_proof,$(MUTANTS)/top92/victim,sf_victim,replace,$(MUTANTS)/top92/original/files.f,$(MUTANTS)/top92/mutant/files.f)
+
+# Slice survivor 30: bank 1's write data holds its value through a clear and
+# is zeroed in every cycle without a write. The tag path is proved equal with
+# each SRAM's write data seen only while it writes, and a clear seen only
+# after a cycle without BIST that cleared or gave bank 1 no write-back. That
+# order of the sequencer is not proved here.
+mutant-proof-slice30:
+	$(VARIANT) $(MUTANTS)/slice30/original rtl/sf_tag.sv $(EDITS)/tag_clear_after_quiet.args \
+	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
+	$(VARIANT) $(MUTANTS)/slice30/mutant rtl/sf_tag.sv \
+	  $(EDITS)/slice30_clear_data_kept.args,$(EDITS)/tag_clear_after_quiet.args \
+	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
+	$(INVARIANT) --ports $(MUTANTS)/slice30/tag sf_tag $(MUTANTS)/slice30/original/files.f $(MUTANTS)/slice30/mutant/files.f
+
+# Slice survivor 93: the output stage reports itself not busy while results
+# wait in it. The slice is proved equal, with the rest of the slice cut, when
+# idle is seen only if no result waited in the output stage a cycle before.
+# That the top reads idle only then is not proved here.
+mutant-proof-slice93:
+	$(VARIANT) $(MUTANTS)/slice93/original rtl/sf_slice.sv $(EDITS)/slice_idle_without_results.args
+	$(VARIANT) $(MUTANTS)/slice93/mutant rtl/sf_slice.sv $(EDITS)/slice_idle_without_results.args \
+	  rtl/sf_out.sv $(EDITS)/slice93_busy_without_pending.args
+	$(INVARIANT) --ports --keep rtl/sf_out.sv $(MUTANTS)/slice93/slice sf_slice \
+	  $(MUTANTS)/slice93/original/files.f $(MUTANTS)/slice93/mutant/files.f
+
+# Top survivor 93 clears the steps in another order. No port shows the order,
+# so the clear itself is checked instead: every step (row and SRAM) is written
+# at most once in a clear, and exactly once in a clear that runs to its end.
+# The claims hold for the design and for the mutant, so they kill nothing.
+# Each checker states its design's order as a lemma, under which k-induction
+# proves the claims (pdr alone found no invariant in 600 s).
+mutant-proof-top93:
+	$(VARIANT) $(MUTANTS)/top93/plain
+	$(VARIANT) $(MUTANTS)/top93/mutant rtl/sf_sweep.sv $(EDITS)/top93_clear_step_inverted.args
+	$(PROPERTY) --induction 12 $(MUTANTS)/top93/clear sf_sweep $(MUTANTS)/top93/plain/files.f \
+	  $(CHECKS)/sweep_clear_check.sv
+	$(PROPERTY) --induction 12 $(MUTANTS)/top93/clear_mutant sf_sweep $(MUTANTS)/top93/mutant/files.f \
+	  $(EDITS)/sweep_clear_mutant_check.sv
+
+# Each must fail: a gain counted for LD 11 when it replaces its own line, the
+# clear's data of bank 1 held without the zeroing, the output stage not busy
+# while a BISnp waits in its output register, and a clear of one bank only.
+mutant-proof-loss-bad:
+	$(VARIANT) $(MUTANTS)/bad_loss/original rtl/sf_victim.sv $(EDITS)/victim_invalid_ld_zero.args
+	$(VARIANT) $(MUTANTS)/bad_loss/mutant rtl/sf_victim.sv \
+	  tests/cases/victim_gain_own.args,$(EDITS)/victim_invalid_ld_zero.args
+	$(call run_mutant_proof,$(MUTANTS)/bad_loss/victim,sf_victim,replace,$(MUTANTS)/bad_loss/original/files.f,$(MUTANTS)/bad_loss/mutant/files.f)
+
+mutant-proof-clear-data-bad:
+	$(VARIANT) $(MUTANTS)/bad_clear_data/original rtl/sf_tag.sv $(EDITS)/tag_clear_after_quiet.args \
+	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
+	$(VARIANT) $(MUTANTS)/bad_clear_data/mutant rtl/sf_tag.sv \
+	  tests/cases/tag_clear_data_held.args,$(EDITS)/tag_clear_after_quiet.args \
+	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
+	$(INVARIANT) --ports $(MUTANTS)/bad_clear_data/tag sf_tag \
+	  $(MUTANTS)/bad_clear_data/original/files.f $(MUTANTS)/bad_clear_data/mutant/files.f
+
+mutant-proof-idle-bad:
+	$(VARIANT) $(MUTANTS)/bad_idle/original rtl/sf_slice.sv $(EDITS)/slice_idle_without_results.args
+	$(VARIANT) $(MUTANTS)/bad_idle/mutant rtl/sf_slice.sv $(EDITS)/slice_idle_without_results.args \
+	  rtl/sf_out.sv tests/cases/out_busy_without_bisnp.args
+	$(INVARIANT) --ports --keep rtl/sf_out.sv $(MUTANTS)/bad_idle/slice sf_slice \
+	  $(MUTANTS)/bad_idle/original/files.f $(MUTANTS)/bad_idle/mutant/files.f
+
+mutant-proof-clear-steps-bad:
+	$(VARIANT) $(MUTANTS)/bad_clear_steps/variant rtl/sf_sweep.sv tests/cases/sweep_clear_one_bank.args
+	$(PROPERTY) --induction 12 $(MUTANTS)/bad_clear_steps/proof sf_sweep \
+	  $(MUTANTS)/bad_clear_steps/variant/files.f $(CHECKS)/sweep_clear_check.sv

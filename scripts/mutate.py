@@ -96,6 +96,13 @@ def after_header(text, insert):
     return text[:header.end()] + "\n" + insert + text[header.end():]
 
 
+def before_end(text, insert):
+    ends = list(re.finditer(r"^endmodule\b", text, re.M))
+    if len(ends) != 1:
+        raise EditError(f"{len(ends)} endmodule lines, one expected")
+    return text[:ends[0].start()] + insert + "\n" + text[ends[0].start():]
+
+
 def main():
     parser = argparse.ArgumentParser(fromfile_prefix_chars="@")
     parser.add_argument("source")
@@ -106,6 +113,8 @@ def main():
                         help="a Python regular expression and its replacement")
     parser.add_argument("--after-header", action="append", default=[], metavar="FILE",
                         help="text that goes right after the module's port list")
+    parser.add_argument("--before-end", action="append", default=[], metavar="FILE",
+                        help="text that goes right before the module's endmodule")
     parser.add_argument("--reset-lost", action="append", default=[], metavar="SIGNAL",
                         help="the condition of the 'if (!rst_n)' block that resets SIGNAL is stuck at 1 "
                              "for SIGNAL alone, which takes the other branch's value in reset too")
@@ -137,6 +146,8 @@ def main():
             text = replace_once(text, pattern, new, f"'{pattern}'")
         for name in args.after_header:
             text = after_header(text, open(name).read())
+        for name in args.before_end:
+            text = before_end(text, open(name).read())
     except EditError as error:
         sys.exit(f"mutate: {args.source}: {error}")
     if text == original:

@@ -10,6 +10,8 @@
 #                  (a wrapper of a kit cell), and kept
 #   --clocks on    every clock is a free signal, for gated clocks
 #   --reduce CMDS  ABC commands that reduce the model before pdr
+#   --induction N  k-induction of depth N (yices) instead of pdr, for
+#                  checkers that state their own inductive lemma
 # Registers without an initial value start free, inputs and undriven nets are
 # free in every cycle, and the outputs of macros and kit cells are free. The
 # RTL's own assertions are dropped. Needs LIB_FILES and MACRO_LIB_FILES.
@@ -19,14 +21,16 @@ assumed=()
 kept=()
 models=()
 clocks=off
-engine=pdr
+engine="abc pdr"
+depth=""
 while [ $# -gt 4 ]; do
   case $1 in
     --assume) assumed+=("$(realpath "$2")") ;;
     --keep) kept+=("$2") ;;
     --model) models+=("$(realpath "$2")") ;;
     --clocks) clocks=$2 ;;
-    --reduce) engine="$2; pdr" ;;
+    --reduce) engine="abc $2; pdr" ;;
+    --induction) engine="smtbmc yices"; depth="depth $2" ;;
     *) echo "property_proof: unknown option $1"; exit 5 ;;
   esac
   shift 2
@@ -68,9 +72,10 @@ logic=$(source_of "$checker" "${assumed[@]}" "${kept[@]}" "${models[@]}")
 mode prove
 multiclock $clocks
 timeout $seconds
+$depth
 
 [engines]
-abc $engine
+$engine
 
 [script]
 read_liberty -lib $LIB_FILES $MACRO_LIB_FILES
@@ -96,7 +101,7 @@ status=0
 sby -f -j 1 -d "$work/sby" "$work/proof.sby" > "$work/sby.log" 2>&1 || status=$?
 name=$(basename "$(dirname "$work")")/$(basename "$work")
 {
-  grep -hE 'Property proved|was asserted' "$work"/sby/engine_0/logfile.txt 2>/dev/null | tail -1 || true
+  grep -hE 'Property proved|was asserted|induction successful' "$work"/sby/engine_0/logfile*.txt 2>/dev/null | tail -1 || true
   grep -E 'failed assertion|Elapsed clock|DONE' "$work/sby.log" | sed 's/^SBY [0-9:]* \[[^]]*\] //; s/^summary: *//; s|[^ ]*/\([^/ ]*\.sv:\)|\1|g' || true
 } | sed "s|^|$name: |"
 if [ $status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' "$work/sby.log"; then
