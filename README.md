@@ -91,7 +91,7 @@ targets named in `scripts/signoff.sh` that must fail).
 | power-off time against the Specification's bound | `power-off-bound` | fifteen power-offs, five with the request ports idle and ten with lookups during the sweep, each within the bound (48,867 cycles against 92,929 for a full filter, random lookups and a slow host) | r32 |
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
-| proofs of two mutants that the bench can't see, and of the tag-path proof's condition | `mutant-proofs` | pass (run r26's proofs, and six properties from any power-up) | r33 |
+| proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35 |
 | DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
 
 ## Closed
@@ -147,15 +147,21 @@ the sign-off command:
 - DRC: sign-off draws a fifth of the die's 10 um windows. With two more draws
   at each level, 90 of the slice's 228 windows and 872 of the top's 2,142
   were checked (about 40%, run r25, no marker), and the rest was not.
-- Mutants that survive: slice 30 and 93 and top 8, 31, 92 and 93 change
-  nothing that the Specification defines at the ports (reasons in the records
-  of runs r22 and r23); slice 94 is proved equivalent at the slice's outputs,
-  and top 98 at the tag path under the rule that no stall follows a sweep
-  grant (run r26), a rule now proved in every slice of the top (run r33).
-  That proof models the clock gate from the kit's Liberty, and the tag-path
-  equivalence starts with every register at 0. The message of commit 4457e4b
-  says that its bench test catches slice survivor 94; it catches a sweeper
-  without any reset, a stronger edit.
+- Mutants that survive the sign-off command's check have proofs, some of
+  them conditional. Slice 94 is proved equal at the slice's outputs, top 98 at
+  the tag path under the rule that no stall follows a sweep grant (run r26),
+  a rule proved in every slice of the top (run r33), and top 8 at the top's
+  ports and top 31 with its condition proved (run r35). Top 92 and slice 30
+  and 93 are proved equal under conditions on their surroundings that are
+  argued from the RTL, not proved: invalid entries stay all zeros, the clear
+  follows a quiet cycle, and the sequencer reads `idle` only after the drain.
+  Top 93 changes the order of the clear's steps, which the Specification does
+  not define; a proof that the clear writes every step once stands in its
+  place and passes for the mutant too. The invariant proofs start with every
+  register at 0, and the condition proof models the clock gate from the
+  kit's Liberty. The message of commit 4457e4b says that its bench test
+  catches slice survivor 94; it catches a sweeper without any reset, a
+  stronger edit.
 - With both result streams busy, port-to-port latency is 11 to 12 cycles;
   the 12-cycle limit is for an unloaded filter, where it is 10.
 - The power-off bound's longest set visits (11 cycles for an empty set, 12
