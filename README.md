@@ -159,7 +159,10 @@ the sign-off command:
   not define; a proof that the clear writes every step once stands in its
   place and passes for the mutant too. The invariant proofs start with every
   register at 0, and the condition proof models the clock gate from the
-  kit's Liberty. The message of commit 4457e4b says that its bench test
+  kit's Liberty. Top 8 is equal at the RTL's ports only because the slice
+  RTL ties its scan outputs low: once scan is inserted, it would block chain 2
+  of slice 5 in test mode, and the scan shift run of the final netlists, which
+  would see that, is not run on mutants. The message of commit 4457e4b says that its bench test
   catches slice survivor 94; it catches a sweeper without any reset, a
   stronger edit.
 - With both result streams busy, port-to-port latency is 11 to 12 cycles;
