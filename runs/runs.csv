@@ -32,4 +32,5 @@ r30,2026-12-20,0c86c00,both,CI,,,,,,,,,make ci on a fresh clone of the release r
 r31,2026-12-20,a1c5948,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 2 h 23 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 r23 r27; 37 of 37 steps passed
 r32,2026-12-20,f88d34e,sf_top,power-off bound,,,,,,,,,fifteen power-offs (ten with lookups during the sweep) within the corrected bound; the earlier bound was exceeded at 14137 against 14003 with one full slice and random lookups
 r33,2026-12-20,b147d93,both,mutant proofs,,,,,,,,,the condition of top survivor 98's proof (no stall after a sweep grant) proved as six properties from any power-up through the top's wiring; six bad inputs fail
+r34,2026-12-21,663c4b9,both,release signoff,,,,,,,,,make signoff --release from a clean clone; cut off by a machine stop before its last steps; its log went with the machine and none of its figures is used
 r35,2026-12-21,3c1188c,both,mutant proofs,,,,,,,,,proofs of survivors top 8 31 92 93 and slice 30 93 (92 30 93 under argued conditions; 93 by a property of the clear); eight bad inputs fail; whole target 6 min 8 s at two threads
