@@ -6,6 +6,9 @@
 .PHONY: mutant-proof-release-bad mutant-proof-stopped-bad
 .PHONY: mutant-proof-top92 mutant-proof-slice30 mutant-proof-slice93 mutant-proof-top93
 .PHONY: mutant-proof-loss-bad mutant-proof-clear-data-bad mutant-proof-idle-bad mutant-proof-clear-steps-bad
+.PHONY: mutant-proof-clear-order mutant-proof-quiet-hash-bad mutant-proof-quiet-tag-bad mutant-proof-write-bad
+.PHONY: mutant-proof-replay-bad mutant-proof-bist-bad mutant-proof-clear-start-bad mutant-proof-quiet-bad
+.PHONY: mutant-proof-clear-sequencer-bad
 
 BUILD ?= build
 
@@ -203,7 +206,7 @@ mutant-proof-top92:
 # is zeroed in every cycle without a write. The tag path is proved equal with
 # each SRAM's write data seen only while it writes, and a clear seen only
 # after a cycle without BIST that cleared or gave bank 1 no write-back. That
-# order of the sequencer is not proved here.
+# order is not proved here (mutant-proof-clear-order states what is).
 mutant-proof-slice30:
 	$(VARIANT) $(MUTANTS)/slice30/original rtl/sf_tag.sv $(EDITS)/tag_clear_after_quiet.args \
 	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
@@ -211,6 +214,79 @@ mutant-proof-slice30:
 	  $(EDITS)/slice30_clear_data_kept.args,$(EDITS)/tag_clear_after_quiet.args \
 	  rtl/sf_sram.sv $(EDITS)/sram_data_when_written.args
 	$(INVARIANT) --ports $(MUTANTS)/slice30/tag sf_tag $(MUTANTS)/slice30/original/files.f $(MUTANTS)/slice30/mutant/files.f
+
+# The condition of survivor 30 in the slice. Each module's link is a property
+# of its own, and the slice proof takes them as lemmas, with the rest of the
+# slice cut. It assumes the sequencer's order at the slice ports: no request
+# from a reset or a BIST start to the end of the next clear, a BIST start
+# only in the cycle after idle, without requests in the two cycles before it,
+# and a clear start only while closed and after any BIST is done. The
+# sequencer is proved to give that order to slice 0, as the top clocks and
+# resets it, with idle and done read through the clamp's AND gates. The
+# request rule rests on the drain (the count of requests outstanding) and is
+# not proved here, nor is the top's wiring of these ports. The tracker's
+# replay lemma fails on the tracker alone, whose stage-4 slot is free there,
+# and pdr left it undecided in the slice with the tracker and hash kept
+# (1,200 s), so this target stays out of mutant-proofs.
+QUIET := --assume $(CHECKS)/hash_quiet_check.sv --assume $(CHECKS)/tag_quiet_check.sv \
+  --assume $(CHECKS)/victim_write_check.sv --assume $(CHECKS)/tracker_replay_check.sv \
+  --assume $(CHECKS)/bist_active_check.sv --assume $(CHECKS)/sweep_clear_start_check.sv --keep rtl/sf_slice.sv
+REPLAY := --keep rtl/sf_slice.sv --keep rtl/sf_tracker.sv --keep rtl/sf_hash.sv
+
+mutant-proof-clear-order:
+	$(VARIANT) $(MUTANTS)/clear_order/plain
+	$(PROPERTY) $(MUTANTS)/clear_order/hash sf_hash $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/hash_quiet_check.sv
+	$(PROPERTY) $(MUTANTS)/clear_order/tag sf_tag $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/tag_quiet_check.sv
+	$(PROPERTY) $(MUTANTS)/clear_order/write sf_victim $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/victim_write_check.sv
+	$(PROPERTY) $(MUTANTS)/clear_order/bist sf_bist $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/bist_active_check.sv
+	$(PROPERTY) $(MUTANTS)/clear_order/start sf_sweep $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/sweep_clear_start_check.sv
+	$(PROPERTY) $(QUIET) $(MUTANTS)/clear_order/slice sf_slice $(MUTANTS)/clear_order/plain/files.f \
+	  $(CHECKS)/slice_clear_check.sv
+	$(PROPERTY) $(MUTANTS)/clear_order/sequencer sf_seq $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/seq_clear_check.sv
+	$(PROPERTY) $(REPLAY) $(MUTANTS)/clear_order/replay sf_slice $(MUTANTS)/clear_order/plain/files.f \
+	  $(CHECKS)/tracker_replay_check.sv
+
+# Each must fail: hash busy without its replay register, tag path busy
+# without its compare stage, a write-back while stalled, one replay slot
+# left out of replay_empty, BIST's flush state kept through a reset, a clear
+# state entered from a sweep, idle without the tag path, and a clear started
+# before BIST is done (with the reset timer cut to 4 cycles, as for the bad
+# sequencer above).
+mutant-proof-quiet-hash-bad:
+	$(VARIANT) $(MUTANTS)/bad_quiet_hash/variant rtl/sf_hash.sv tests/cases/hash_busy_without_replay.args
+	$(PROPERTY) $(MUTANTS)/bad_quiet_hash/proof sf_hash $(MUTANTS)/bad_quiet_hash/variant/files.f $(CHECKS)/hash_quiet_check.sv
+
+mutant-proof-quiet-tag-bad:
+	$(VARIANT) $(MUTANTS)/bad_quiet_tag/variant rtl/sf_tag.sv tests/cases/tag_busy_without_compare.args
+	$(PROPERTY) $(MUTANTS)/bad_quiet_tag/proof sf_tag $(MUTANTS)/bad_quiet_tag/variant/files.f $(CHECKS)/tag_quiet_check.sv
+
+mutant-proof-write-bad:
+	$(VARIANT) $(MUTANTS)/bad_write/variant rtl/sf_victim.sv tests/cases/victim_write_without_compare.args
+	$(PROPERTY) $(MUTANTS)/bad_write/proof sf_victim $(MUTANTS)/bad_write/variant/files.f $(CHECKS)/victim_write_check.sv
+
+mutant-proof-replay-bad:
+	$(VARIANT) $(MUTANTS)/bad_replay/variant rtl/sf_tracker.sv tests/cases/tracker_empty_one_slot_short.args
+	$(PROPERTY) $(REPLAY) $(MUTANTS)/bad_replay/proof sf_slice $(MUTANTS)/bad_replay/variant/files.f \
+	  $(CHECKS)/tracker_replay_check.sv
+
+mutant-proof-bist-bad:
+	$(VARIANT) $(MUTANTS)/bad_bist/variant rtl/sf_bist.sv tests/cases/bist_flushing_reset_lost.args
+	$(PROPERTY) $(MUTANTS)/bad_bist/proof sf_bist $(MUTANTS)/bad_bist/variant/files.f $(CHECKS)/bist_active_check.sv
+
+mutant-proof-clear-start-bad:
+	$(VARIANT) $(MUTANTS)/bad_clear_start/variant rtl/sf_sweep.sv tests/cases/sweep_clear_from_sweep.args
+	$(PROPERTY) $(MUTANTS)/bad_clear_start/proof sf_sweep $(MUTANTS)/bad_clear_start/variant/files.f \
+	  $(CHECKS)/sweep_clear_start_check.sv
+
+mutant-proof-quiet-bad:
+	$(VARIANT) $(MUTANTS)/bad_quiet/variant rtl/sf_slice.sv tests/cases/slice_idle_without_tag.args
+	$(PROPERTY) $(QUIET) $(MUTANTS)/bad_quiet/proof sf_slice $(MUTANTS)/bad_quiet/variant/files.f \
+	  $(CHECKS)/slice_clear_check.sv
+
+mutant-proof-clear-sequencer-bad:
+	$(VARIANT) $(MUTANTS)/bad_clear_sequencer/variant rtl/sf_seq.sv tests/cases/seq_clear_before_bist_done.args
+	$(PROPERTY) $(MUTANTS)/bad_clear_sequencer/proof sf_seq $(MUTANTS)/bad_clear_sequencer/variant/files.f \
+	  $(CHECKS)/seq_clear_check.sv
 
 # Slice survivor 93: the output stage reports itself not busy while results
 # wait in it. The slice is proved equal, with the rest of the slice cut, when
