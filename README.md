@@ -92,6 +92,7 @@ targets named in `scripts/signoff.sh` that must fail).
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
 | proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35 |
+| the condition of slice survivor 30's proof | `mutant-proof-clear-order` | fails: the replay lemma is undecided (pdr time-out at 600 s); not part of `make signoff` | r37 |
 | DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
 
 ## Closed
@@ -155,6 +156,11 @@ the sign-off command:
   and 93 are proved equal under conditions on their surroundings that are
   argued from the RTL, not proved: invalid entries stay all zeros, the clear
   follows a quiet cycle, and the sequencer reads `idle` only after the drain.
+  `make mutant-proof-clear-order` proves the quiet cycle in the slice under
+  the sequencer's port order, and that order from the sequencer, but one of
+  its lemmas (no replay offer while the replay queue is empty) is undecided
+  after 600 s, and the request rule and the top's wiring are not proved, so
+  the target fails and is not part of `make signoff` (run r37).
   Top 93 changes the order of the clear's steps, which the Specification does
   not define; a proof that the clear writes every step once stands in its
   place and passes for the mutant too. The invariant proofs start with every
