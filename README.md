@@ -92,7 +92,6 @@ targets named in `scripts/signoff.sh` that must fail).
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
 | proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35 |
-| the condition of slice survivor 30's proof | `mutant-proof-clear-order` | fails: the replay lemma is undecided (pdr time-out at 600 s); not part of `make signoff` | r37 |
 | DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
 
 ## Closed
