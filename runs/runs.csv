@@ -34,4 +34,6 @@ r32,2026-12-20,f88d34e,sf_top,power-off bound,,,,,,,,,fifteen power-offs (ten wi
 r33,2026-12-20,b147d93,both,mutant proofs,,,,,,,,,the condition of top survivor 98's proof (no stall after a sweep grant) proved as six properties from any power-up through the top's wiring; six bad inputs fail
 r34,2026-12-21,663c4b9,both,release signoff,,,,,,,,,make signoff --release from a clean clone; cut off by a machine stop before its last steps; its log went with the machine and none of its figures is used
 r35,2026-12-21,3c1188c,both,mutant proofs,,,,,,,,,proofs of survivors top 8 31 92 93 and slice 30 93 (92 30 93 under argued conditions; 93 by a property of the clear); eight bad inputs fail; whole target 6 min 8 s at two threads
+r36,2026-12-21,7f411ce,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 1 h 41 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 r23 r27 r31; 53 of 53 steps passed
 r37,2026-12-21,cd24ecb,sf_slice,mutant proofs,,,,,,,,,condition of slice survivor 30 proved in the slice under the sequencer's port order and that order proved for slice 0; the tracker's replay lemma undecided at 600 s so the target fails; eight bad inputs fail
+r38,2026-12-21,75dd876,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 8 of 8 steps in 17 min

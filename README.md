@@ -34,13 +34,21 @@ checkout of commit a1c5948, which holds that fix, and all 37 steps passed:
 SIGNOFF PASS at both levels with the goals, the record and the levels check,
 and every own check and bad input. Its figures are those of run r27, line for
 line. The layouts of runs r22, r23, r27 and r31 are identical (same DEF
-checksums), so the DRC draws of run r25 are of the release layouts. The
-figures below come from run r27 unless a row names another run.
+checksums), so the DRC draws of run r25 are of the release layouts.
+
+Run r36 repeated it from a clean checkout of commit 7f411ce, which adds
+power-offs with lookups and the bound derived again from the RTL (run r32)
+and proofs of every surviving mutant (runs r33 and r35), with their bad
+inputs. All 53 steps passed, SIGNOFF PASS at both levels with the goals, the
+record and the levels check, in 1 h 41 min. The RTL and the layout scripts
+are those of release 1.0, the layouts are identical again, and every figure
+is that of run r27. The figures below come from run r27 unless a row names
+another run.
 
 | level | checks | setup at SS | hold at FF | die | run |
 |---|---|---|---|---|---|
-| `sf_slice` | SIGNOFF PASS, 29 checks | +101.5 ps | +14.0 ps | 112.482 x 180.09 um, 20,257 um2 (goal 20,300) | r27, r31 (a1c5948) |
-| `sf_top` | SIGNOFF PASS, 30 checks, levels on the slice run | +72.6 ps | +14.8 ps | 500.418 x 419.31 um, 209,830 um2 (goal 210,000) | r27, r31 (a1c5948) |
+| `sf_slice` | SIGNOFF PASS, 29 checks | +101.5 ps | +14.0 ps | 112.482 x 180.09 um, 20,257 um2 (goal 20,300) | r27, r31 (a1c5948), r36 (7f411ce) |
+| `sf_top` | SIGNOFF PASS, 30 checks, levels on the slice run | +72.6 ps | +14.8 ps | 500.418 x 419.31 um, 209,830 um2 (goal 210,000) | r27, r31 (a1c5948), r36 (7f411ce) |
 
 ## Targets
 
@@ -88,10 +96,10 @@ targets named in `scripts/signoff.sh` that must fail).
 | slice utilization within one point of 53% | `check-util` | 52.3% | r27 |
 | every slice output through a clamp | `check-clamps` | 840 of 840, each gate on its clamp's enable (scan outputs on `test_mode`) | r27 |
 | SRAM power against 2.0 mW | `sram-power` | 2.72 mW a macro (1.36 times) | r27 |
-| power-off time against the Specification's bound | `power-off-bound` | fifteen power-offs, five with the request ports idle and ten with lookups during the sweep, each within the bound (48,867 cycles against 92,929 for a full filter, random lookups and a slow host) | r32 |
+| power-off time against the Specification's bound | `power-off-bound` | fifteen power-offs, five with the request ports idle and ten with lookups during the sweep, each within the bound (48,867 cycles against 92,929 for a full filter, random lookups and a slow host) | r32, r36 |
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
-| proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35 |
+| proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35, r36 |
 | DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
 
 ## Closed
@@ -118,7 +126,8 @@ targets named in `scripts/signoff.sh` that must fail).
   checksums and the run that made them; `make handoff-check` reads them back.
 - `make signoff` builds both levels from a clean checkout, runs the sign-off
   command at each and every own check, and checks that each bad input still
-  fails. Release 1.0 is its run r27 with `--release`.
+  fails. Release 1.0 is its run r27 with `--release`, and run r36 passed
+  all 53 steps of the current `make signoff`.
 
 ## Open
 
@@ -199,14 +208,14 @@ The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst` (synthesis, place and route, simulation and equivalence),
 all installed on the machine.
 
-- Test command (CI): `bash .ci/run`, which runs `make ci` (about 22 minutes, run r30):
+- Test command (CI): `bash .ci/run`, which runs `make ci` (17 to 22 minutes, runs r30 and r38):
   sign-off's lock, design, bench, mutants and coverage checks at both levels,
   the slice flow through global placement with its layout and target checks,
   equivalence of that netlist with the RTL, and `signoff run --early` at both
   levels.
 - `make signoff`: both levels from a clean checkout to GDS and the hand-off
   views, the sign-off command at each level and every own check
-  (2 h 20 min on 15 cores for run r27). `SIGNOFF_ARGS=--release` applies the release
+  (1 h 41 min on 15 cores for run r36). `SIGNOFF_ARGS=--release` applies the release
   bars, and `HANDOFF_RUN=NAME` names the run in the manifest.
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode
   SDCs and UPF of both levels in `build/handoff/`, with `MANIFEST.tsv`.
