@@ -8,7 +8,7 @@
 .PHONY: mutant-proof-loss-bad mutant-proof-clear-data-bad mutant-proof-idle-bad mutant-proof-clear-steps-bad
 .PHONY: mutant-proof-clear-order mutant-proof-quiet-hash-bad mutant-proof-quiet-tag-bad mutant-proof-write-bad
 .PHONY: mutant-proof-replay-bad mutant-proof-bist-bad mutant-proof-clear-start-bad mutant-proof-quiet-bad
-.PHONY: mutant-proof-clear-sequencer-bad
+.PHONY: mutant-proof-clear-sequencer-bad mutant-proof-spare-bad
 
 BUILD ?= build
 
@@ -30,7 +30,8 @@ mutant-proof-%: export MACRO_LIB_FILES := $(SRAM_LIB)
 mutant-proof-%: export DONT_USE := $(DONT_USE)
 
 mutant-proofs: mutant-proof-slice95 mutant-proof-top97 mutant-proof-links mutant-proof-top8 \
-  mutant-proof-top31 mutant-proof-top92 mutant-proof-slice30 mutant-proof-slice93 mutant-proof-top93
+  mutant-proof-top31 mutant-proof-top92 mutant-proof-slice30 mutant-proof-clear-order mutant-proof-slice93 \
+  mutant-proof-top93
 
 # Slice survivor 95: the sweeper's set register loses its reset. The sweeper
 # is proved equal with sweep_set seen only while sweep_lock is high, and the
@@ -225,13 +226,17 @@ mutant-proof-slice30:
 # resets it, with idle and done read through the clamp's AND gates. The
 # request rule rests on the drain (the count of requests outstanding) and is
 # not proved here, nor is the top's wiring of these ports. The tracker's
-# replay lemma fails on the tracker alone, whose stage-4 slot is free there,
-# and pdr left it undecided in the slice with the tracker and hash kept
-# (1,200 s), so this target stays out of mutant-proofs.
+# replay lemma is false on the tracker alone, whose stage 4 is free there. In
+# the slice, with the tracker and hash kept, it is proved by 1-induction
+# together with the invariants that make it inductive: a replay in the hash
+# or at stage 4 names a valid slot in flight, an offer names a valid ready
+# slot, and the hash's spare count equals the free slots less the new
+# requests ahead of the hold decision (pdr found no invariant in 1,200 s).
 QUIET := --assume $(CHECKS)/hash_quiet_check.sv --assume $(CHECKS)/tag_quiet_check.sv \
   --assume $(CHECKS)/victim_write_check.sv --assume $(CHECKS)/tracker_replay_check.sv \
   --assume $(CHECKS)/bist_active_check.sv --assume $(CHECKS)/sweep_clear_start_check.sv --keep rtl/sf_slice.sv
-REPLAY := --keep rtl/sf_slice.sv --keep rtl/sf_tracker.sv --keep rtl/sf_hash.sv
+REPLAY := --keep rtl/sf_slice.sv --keep rtl/sf_tracker.sv --keep rtl/sf_hash.sv \
+  --also $(CHECKS)/slice_replay_check.sv
 
 mutant-proof-clear-order:
 	$(VARIANT) $(MUTANTS)/clear_order/plain
@@ -243,15 +248,17 @@ mutant-proof-clear-order:
 	$(PROPERTY) $(QUIET) $(MUTANTS)/clear_order/slice sf_slice $(MUTANTS)/clear_order/plain/files.f \
 	  $(CHECKS)/slice_clear_check.sv
 	$(PROPERTY) $(MUTANTS)/clear_order/sequencer sf_seq $(MUTANTS)/clear_order/plain/files.f $(CHECKS)/seq_clear_check.sv
-	$(PROPERTY) $(REPLAY) $(MUTANTS)/clear_order/replay sf_slice $(MUTANTS)/clear_order/plain/files.f \
+	$(PROPERTY) --induction 1 $(REPLAY) $(MUTANTS)/clear_order/replay sf_slice $(MUTANTS)/clear_order/plain/files.f \
 	  $(CHECKS)/tracker_replay_check.sv
 
 # Each must fail: hash busy without its replay register, tag path busy
 # without its compare stage, a write-back while stalled, one replay slot
-# left out of replay_empty, BIST's flush state kept through a reset, a clear
-# state entered from a sweep, idle without the tag path, and a clear started
-# before BIST is done (with the reset timer cut to 4 cycles, as for the bad
-# sequencer above).
+# left out of replay_empty, a spare slot given back by a held request,
+# BIST's flush state kept through a reset, a clear state entered from a
+# sweep, idle without the tag path, and a clear started before BIST is done
+# (with the reset timer cut to 4 cycles, as for the bad sequencer above). The
+# replay proofs' bad inputs run pdr, which finds a trace from power-up where
+# 1-induction would only report a step that it could not prove.
 mutant-proof-quiet-hash-bad:
 	$(VARIANT) $(MUTANTS)/bad_quiet_hash/variant rtl/sf_hash.sv tests/cases/hash_busy_without_replay.args
 	$(PROPERTY) $(MUTANTS)/bad_quiet_hash/proof sf_hash $(MUTANTS)/bad_quiet_hash/variant/files.f $(CHECKS)/hash_quiet_check.sv
@@ -267,6 +274,11 @@ mutant-proof-write-bad:
 mutant-proof-replay-bad:
 	$(VARIANT) $(MUTANTS)/bad_replay/variant rtl/sf_tracker.sv tests/cases/tracker_empty_one_slot_short.args
 	$(PROPERTY) $(REPLAY) $(MUTANTS)/bad_replay/proof sf_slice $(MUTANTS)/bad_replay/variant/files.f \
+	  $(CHECKS)/tracker_replay_check.sv
+
+mutant-proof-spare-bad:
+	$(VARIANT) $(MUTANTS)/bad_spare/variant rtl/sf_hash.sv tests/cases/hash_spare_back_when_held.args
+	$(PROPERTY) $(REPLAY) $(MUTANTS)/bad_spare/proof sf_slice $(MUTANTS)/bad_spare/variant/files.f \
 	  $(CHECKS)/tracker_replay_check.sv
 
 mutant-proof-bist-bad:

@@ -4,6 +4,7 @@
 # pdr through SymbiYosys. Options:
 #   --assume FILE  the assertions of this checker hold as assumptions
 #                  (lemmas proved on their own)
+#   --also FILE    the assertions of this checker are proved as well
 #   --keep FILE    only the logic of the RTL files named is kept, and every
 #                  other cell of the RTL is cut, so its outputs are free
 #   --model FILE   a model read in place of the RTL file of the same name
@@ -18,6 +19,7 @@
 set -euo pipefail
 
 assumed=()
+also=()
 kept=()
 models=()
 clocks=off
@@ -26,6 +28,7 @@ depth=""
 while [ $# -gt 4 ]; do
   case $1 in
     --assume) assumed+=("$(realpath "$2")") ;;
+    --also) also+=("$(realpath "$2")") ;;
     --keep) kept+=("$2") ;;
     --model) models+=("$(realpath "$2")") ;;
     --clocks) clocks=$2 ;;
@@ -48,7 +51,7 @@ for model in "${models[@]}"; do
     *) echo "property_proof: no RTL file $name for its model"; exit 5 ;;
   esac
 done
-files="$files ${assumed[*]} $checker"
+files="$files ${assumed[*]} ${also[*]} $checker"
 seconds=${PROOF_BUDGET_S:-600}
 
 # selections by source file, each a union
@@ -63,8 +66,8 @@ source_of() {
   echo "$union"
 }
 
-checkers=$(source_of "$checker" "${assumed[@]}")
-logic=$(source_of "$checker" "${assumed[@]}" "${kept[@]}" "${models[@]}")
+checkers=$(source_of "$checker" "${also[@]}" "${assumed[@]}")
+logic=$(source_of "$checker" "${also[@]}" "${assumed[@]}" "${kept[@]}" "${models[@]}")
 
 {
   cat <<SBY

@@ -82,7 +82,10 @@ for bad in check-clamps-bad check-vt-bad check-util-bad scan-shift-bad scan-shif
   mutant-proof-grant-bad mutant-proof-stall-bad mutant-proof-start-bad mutant-proof-sequencer-bad \
   mutant-proof-chain-bad mutant-proof-wiring-bad \
   mutant-proof-scan-bad mutant-proof-over-bad mutant-proof-release-bad mutant-proof-stopped-bad \
-  mutant-proof-loss-bad mutant-proof-clear-data-bad mutant-proof-idle-bad mutant-proof-clear-steps-bad; do
+  mutant-proof-loss-bad mutant-proof-clear-data-bad mutant-proof-idle-bad mutant-proof-clear-steps-bad \
+  mutant-proof-quiet-hash-bad mutant-proof-quiet-tag-bad mutant-proof-write-bad mutant-proof-replay-bad \
+  mutant-proof-spare-bad mutant-proof-bist-bad mutant-proof-clear-start-bad mutant-proof-quiet-bad \
+  mutant-proof-clear-sequencer-bad; do
   step $bad must_fail make $bad $final
 done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
