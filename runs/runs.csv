@@ -37,3 +37,4 @@ r35,2026-12-21,3c1188c,both,mutant proofs,,,,,,,,,proofs of survivors top 8 31 9
 r36,2026-12-21,7f411ce,both,release signoff,,,,,,,,,make signoff --release from a clean clone in 1 h 41 min: SIGNOFF PASS at sf_slice (29) and sf_top (30); DEFs identical to r22 r23 r27 r31; 53 of 53 steps passed
 r37,2026-12-21,cd24ecb,sf_slice,mutant proofs,,,,,,,,,condition of slice survivor 30 proved in the slice under the sequencer's port order and that order proved for slice 0; the tracker's replay lemma undecided at 600 s so the target fails; eight bad inputs fail
 r38,2026-12-21,75dd876,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 8 of 8 steps in 17 min
+r39,2026-12-21,bb35ab4,sf_slice,mutant proofs,,,,,,,,,replay lemma proved by 1-induction with four invariants across the hash and tracker; clear-order proof passes and joins mutant-proofs (7 min 26 s); nine bad inputs fail

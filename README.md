@@ -99,7 +99,7 @@ targets named in `scripts/signoff.sh` that must fail).
 | power-off time against the Specification's bound | `power-off-bound` | fifteen power-offs, five with the request ports idle and ten with lookups during the sweep, each within the bound (48,867 cycles against 92,929 for a full filter, random lookups and a slow host) | r32, r36 |
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
-| proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35) | r35, r36 |
+| proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35), the clear's order for slice 30 (run r39) | r36, r39 |
 | DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
 
 ## Closed
@@ -127,7 +127,9 @@ targets named in `scripts/signoff.sh` that must fail).
 - `make signoff` builds both levels from a clean checkout, runs the sign-off
   command at each and every own check, and checks that each bad input still
   fails. Release 1.0 is its run r27 with `--release`, and run r36 passed
-  all 53 steps of the current `make signoff`.
+  all 53 steps of `make signoff` at commit 7f411ce. Ten steps added since
+  (the clear-order proof and its nine bad inputs) ran on their own in run
+  r39.
 
 ## Open
 
@@ -165,10 +167,11 @@ the sign-off command:
   argued from the RTL, not proved: invalid entries stay all zeros, the clear
   follows a quiet cycle, and the sequencer reads `idle` only after the drain.
   `make mutant-proof-clear-order` proves the quiet cycle in the slice under
-  the sequencer's port order, and that order from the sequencer, but one of
-  its lemmas (no replay offer while the replay queue is empty) is undecided
-  after 600 s, and the request rule and the top's wiring are not proved, so
-  the target fails and is not part of `make signoff` (run r37).
+  the sequencer's port order, and that order from the sequencer for slice 0
+  (runs r37 and r39). What stays argued of that condition is the request rule
+  (no request reaches a slice between a reset or BIST start and the end of
+  the next clear, which rests on the sequencer's drain count) and the top's
+  wiring of those ports, which the proof models for slice 0 only.
   Top 93 changes the order of the clear's steps, which the Specification does
   not define; a proof that the clear writes every step once stands in its
   place and passes for the mutant too. The invariant proofs start with every
