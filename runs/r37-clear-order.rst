@@ -90,3 +90,6 @@ What stays unproved
   in the sequencer proof for slice 0 (``idle`` and the done signals read
   through the clamps' AND gates), not proved through ``sf_top`` as in run
   r33.
+
+Run r39 proved the replay lemma with the invariants that make it inductive,
+and the target passes since.
