@@ -100,7 +100,7 @@ targets named in `scripts/signoff.sh` that must fail).
 | BIST finds exactly the SRAM with a stuck cell, one in each bank | `bist-stuck` | pass | r27 |
 | IR drop in the march and its clear, both levels together | `march-ir` | VDD_SF 2.32%, VSS 1.75%, VDD 0.18%, each at most 3% (the top's own check reads 1.81% against its storm share of 1.8%; see Open) | r27 |
 | proofs of the mutants that the bench can't see, and of their conditions | `mutant-proofs` | pass: slice 94 and top 98 (run r26), the condition of top 98 (run r33), top 8, 31, 92 and 93 and slice 30 and 93 (run r35), the clear's order for slice 30 (run r39) | r36, r39 |
-| DRC windows that sign-off's draws covered | `drc-windows` | three draws a level, 0 markers: 90 of the slice's 228 windows, 872 of the top's 2,142 | r25 |
+| DRC windows that sign-off's draws covered | `drc-windows` | 0 markers in every draw: eight draws drew 122 of the slice's 228 windows, five drew 1,203 of the top's 2,142 | r25, r40 |
 
 ## Closed
 
@@ -155,9 +155,12 @@ the sign-off command:
   domain one rectangle), it inserts no isolation (the clamps are AND2 cells,
   which `make check-clamps` checks), and the slice's own UPF is read by no
   tool.
-- DRC: sign-off draws a fifth of the die's 10 um windows. With two more draws
-  at each level, 90 of the slice's 228 windows and 872 of the top's 2,142
-  were checked (about 40%, run r25, no marker), and the rest was not.
+- DRC: sign-off draws a fifth of the die's 10 um windows, favouring those with
+  more wires. With further draws, 122 of the slice's 228 windows (eight draws)
+  and 1,203 of the top's 2,142 (five draws) were checked, with no marker (runs
+  r25 and r40), and the rest was not. At the slice the last draws added three
+  windows each, and 61 of the 106 never drawn lie mostly over the SRAM
+  macros, which the deck takes as their pins alone.
 - Mutants that survive the sign-off command's check have proofs, some of
   them conditional. Slice 94 is proved equal at the slice's outputs, top 98 at
   the tag path under the rule that no stall follows a sweep grant (run r26),
