@@ -49,10 +49,10 @@ No draw found a marker outside the rules that stock blocks break too. The
 first draw at each level is that of run r36. At the slice eight draws checked
 122 of the 228 windows (53.5%), the last two adding only three each. Of the
 106 windows never drawn, 61 lie at least half over the SRAM macros (a count
-made for this record from the macros' places in the DEF, which ``make drc-
-windows`` does not make), which the deck takes as their LEF pins alone, so 45
-windows of standard cells and wiring were not checked. At the top five draws
-checked 1,203 of the 2,142 windows (56.2%), and 939 were not checked. Each
-slice draw took about 40 minutes on one core and each top draw about 55
+made for this record from the macros' places in the DEF, which ``make
+drc-windows`` does not make), which the deck takes as their LEF pins alone, so
+45 windows of standard cells and wiring were not checked. At the top five
+draws checked 1,203 of the 2,142 windows (56.2%), and 939 were not checked.
+Each slice draw took about 40 minutes on one core and each top draw about 55
 minutes on six cores, two or three side by side. Each further draw adds fewer
 new windows, since the draw favours windows with more wires.
