@@ -39,3 +39,4 @@ r37,2026-12-21,cd24ecb,sf_slice,mutant proofs,,,,,,,,,condition of slice survivo
 r38,2026-12-21,75dd876,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 8 of 8 steps in 17 min
 r39,2026-12-21,bb35ab4,sf_slice,mutant proofs,,,,,,,,,replay lemma proved by 1-induction with four invariants across the hash and tracker; clear-order proof passes and joins mutant-proofs (7 min 26 s); nine bad inputs fail
 r40,2026-12-21,7f411ce,both,DRC draws,,,,,,,,,further sign-off drc draws on the release layouts (seeds 2 to 8 at the slice and 2 to 5 at the top; seeds 2 and 3 drew r25's windows again): 122 of 228 slice windows and 1203 of 2142 top windows checked; 0 markers
+r41,2026-12-21,83995ec,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 8 of 8 steps in 18 min

@@ -214,7 +214,7 @@ The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst` (synthesis, place and route, simulation and equivalence),
 all installed on the machine.
 
-- Test command (CI): `bash .ci/run`, which runs `make ci` (17 to 22 minutes, runs r30 and r38):
+- Test command (CI): `bash .ci/run`, which runs `make ci` (17 to 22 minutes, runs r30, r38 and r41):
   sign-off's lock, design, bench, mutants and coverage checks at both levels,
   the slice flow through global placement with its layout and target checks,
   equivalence of that netlist with the RTL, and `signoff run --early` at both
