@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slice_report", help="report.json of the slice's march run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--include", default="signoff/sf_top_march.toml", help="the top's march configuration")
     args = parser.parse_args()
     try:
         report = json.loads(Path(args.slice_report).read_text())
@@ -22,7 +23,7 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(
         "# written by scripts/march_config.py from the slice's march run\n"
-        'include = ["signoff/sf_top_march.toml"]\n\n'
+        f'include = ["{args.include}"]\n\n'
         "[power]\n"
         f"macro_mw.sf_slice = {power:.4f}\n")
     print(f"march_config: {args.out}: each slice at {power:.4f} mW")

@@ -1,5 +1,3 @@
-design = "designs/sf_slice.json"
-
 # the slice's ports face top registers: inputs arrive by 35% of the cycle,
 # outputs are required by 45%, leaving the rest to the clamp and spine wire
 [[timing.port]]
@@ -8,11 +6,6 @@ input_pct = [0, 35]
 output_pct = [0, 45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[files]
-synth = "build/sf_slice/synth/synth.v"
-def = "build/sf_slice/final/sf_slice.def"
-gds = "build/sf_slice/final/sf_slice.gds"
 
 [[macro]]
 name = "fakeram_256x64"

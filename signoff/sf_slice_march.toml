@@ -1,4 +1,4 @@
-include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_layout.toml"]
+include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_layout.toml", "signoff/sf_slice_views.toml"]
 name = "sf_slice-march"
 
 # power and IR drop with every SRAM busy each cycle: the first BIST march and the clear after it

@@ -1,11 +1,4 @@
-design = "designs/sf_top.json"
 patience = 4
-
-[vars]
-slice_views = "build/sf_slice/abstract_final"
-top_slice_lef = "build/sf_slice/abstract_final/sf_slice.lef"
-# the slice's whole run, whose power each slice takes (the march run gives its own)
-slice_report = "build/signoff/sf_slice/report.json"
 
 # test ports are timed at a fifth of the period in the functional modes
 [[timing.port]]
@@ -24,22 +17,9 @@ modes = ["shift"]
 input_ns = [0, 0.445]
 output_ns = [0, 0.5]
 
-[files]
-synth = "build/sf_top/synth/synth.v"
-def = "build/sf_top/final/sf_top.def"
-gds = "build/sf_top/final/sf_top.gds"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-# the slice abstract that the top was routed with, open over its pins
-[[macro]]
-name = "sf_slice"
-lef = "$top_slice_lef"
-gds = "build/sf_slice/final/sf_slice.gds"
-lib = { slow = "$slice_views/sf_slice_ss.lib", typical = "$slice_views/sf_slice_tt.lib", fast = "$slice_views/sf_slice_ff.lib" }
-report = "$slice_report"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/sf_top.limits.toml", "signoff/sf_top_layout.toml"]
+include = ["signoff/sf_top.limits.toml", "signoff/sf_top_layout.toml", "signoff/sf_top_views.toml"]
 name = "sf_top-march"
 
 # power and IR drop in the first BIST march and the clear after it; scripts/march_config.py adds
