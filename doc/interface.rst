@@ -273,7 +273,9 @@ A BISnp counts as outstanding from the cycle its tracker entry is allocated
 until its BIRsp is taken, including the cycles in which it waits behind
 earlier results of its slice. The earlier results that it waits for are those
 already in the slice's result queue when the victim is chosen; the evicting
-lookup's own result is not among them.
+lookup's own result is not among them. Release 1.0 also holds a BISnp behind
+later results of its slice that reached the top before the BISnp did. Release
+1.1 holds it behind its earlier results alone.
 
 Resets
 ------
@@ -336,7 +338,11 @@ req_data          in    60   {stream, LD-ID, requested state, CXL tag, line a[42
 res_valid/ready   out   1    result to the merge
 res_data          out   27   {stream, state, code, LD-ID, CXL tag}
 bisnp_valid/ready out   1    BISnp to the arbiter
-bisnp_data        out   44   {a[17:9], filter tag, LD-ID, entry}; the top adds a[8:6]
+bisnp_data        out   44   {a[17:9], filter tag, LD-ID, entry}; the top adds a[8:6]. In
+                             release 1.1 the first cycle of each BISnp carries, in
+                             place of entry bits 3:0, the later results taken on
+                             stream 0 (bits 1:0) and stream 1 (bits 3:2), each up
+                             to 3, and the top never takes it in that cycle
 birsp_valid       in    1    BIRsp routed by BITag[8:6], never refused
 birsp_data        in    10   {LD-ID, entry}
 birsp_drop        out   1    a BIRsp was dropped

@@ -241,6 +241,121 @@ lines in the set. If it holds none there, the normal victim is taken and its
 count passes the quota. An LD's enable controls allocation only. Lookups, holds
 and releases go on for every LD while the slices are on.
 
+BISnp wait in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 holds a BISnp in ``sf_bisnp_arb`` until every result of its slice
+that is in the top when the BISnp first appears there has been accepted at a
+result port. The slice offers a BISnp only after its earlier results have
+entered the top, but the BISnp can first appear many cycles later: it waits in
+the tracker for its turn, and behind the slice's previous BISnp in the output
+register and its skid entry. Results of later lookups enter the top meanwhile
+and are counted against it. Release 1.1 changes this by an ECO so that a BISnp
+waits for its earlier results alone, which are the results already in the
+slice's result queue when its victim was chosen (Interface, Host obligations).
+The rule seen at the ports is unchanged.
+
+The top cannot tell earlier from later results with the slice's ports as they
+are. Neither the result word nor the BISnp word carries any order between the
+two, and the moment a victim is chosen is known only inside the slice. The
+change therefore covers both levels, and the slice passes the top a count of
+the later results. Three other schemes were set aside:
+
+* Holding a slice's later results until its BISnp reaches the port makes
+  results wait for the BISnp port. With ``s2m_bisnp_ready`` low, results would
+  then stop long before the tracker is full, which release 1.0 never does.
+* A count field in the slice's BISnp word changes the slice's pins, the top's
+  wiring to them, and the clamps and isolation list of the slice outputs.
+* A mark in a spare bit of the slice's result word cannot tell which of several
+  waiting BISnps a result follows, because several entries can pass their
+  earlier results before the first of them reaches the port.
+
+Each tracker entry keeps counting in ``entry_ahead`` after its earlier results
+have gone. While a new flag ``entry_gone`` is clear, the four bits count the
+earlier results down as before. Once they reach zero, every result that the top
+takes from the slice is a later one, and the same bits count it: bits 1:0 for
+stream 0 and bits 3:2 for stream 1, each held at 3 once it gets there. The
+flag is set with the first later result, and is cleared when the entry is
+allocated. An entry is offered for its BISnp when it is pending and its earlier
+count is zero or its flag is set.
+
+Offered entries are loaded oldest first. An older entry has counted every
+later result that a newer one has, and more unless both counts are full, so
+the offered entry with the largest sum of its two counts is the oldest, and
+ties go to the lowest index. A newer BISnp then never stands in front of an
+older one, which would make the older wait for results that are later for it.
+When both counts are full (3 each), the newer BISnp waits for nothing, because
+the top holds no more than 3 results of the slice on a stream.
+
+``sf_out`` carries the two counts with the BISnp in its output register and
+skid entry, and adds each result taken until the BISnp first shows at the port.
+The tracker's count lags the result taken a cycle earlier and the one taken in
+the load cycle, and both are added when the BISnp is loaded. In its first cycle
+at the port, the BISnp word carries the counts in place of entry bits 3:0, and
+a new flag ``bisnp_first`` selects them. From the second cycle the word is
+whole. A BISnp's first cycle is a cycle in which ``bisnp_valid`` is high and in
+the cycle before it was low or the BISnp then present was taken. The slice sets
+``bisnp_first`` in exactly those cycles, and the arbiter finds them with its
+registered ``waiting`` flag, so two BISnps back to back each have a first cycle.
+
+In that first cycle ``sf_bisnp_arb`` sets, for each stream, the results that
+the BISnp must wait for to the slice's results then in the top less the later
+count, or zero. The results then in the top are those counted in ``in_top``
+less the ones accepted in the cycle before, which ``in_top`` takes off only in
+the next cycle. The arbiter never takes a BISnp in its first cycle. The later
+results are the newest of the slice's results on a stream, and one slice's
+results on one stream leave in order, so the oldest of them are exactly the
+earlier ones. A slice's results on one stream occupy at most three registers of
+the top (the merge's holding register, the port register and its skid entry),
+so a count held at 3 still covers every later result that the top holds. A
+result taken in the BISnp's first cycle is later, and the top counts it in the
+next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - behaviour
+   * - ``rst_core_n``
+     - Clears the tracker, ``sf_out``, the top's counts and the arbiter.
+   * - slice reset by the sequencer
+     - Comes only after the drain, with no result of the slice in the top. It
+       clears the entry states, ``bisnp_first`` and the output and skid valid
+       flags. The counts and ``entry_gone`` have no reset and are written at
+       allocation and at load.
+   * - ``rst_pm_n``
+     - No effect on either count.
+   * - power-off sweep
+     - The sweeper's entries count as a lookup's do. Lookups during the sweep
+       become later results of the sweep's BISnps once their earlier results
+       have gone, and no longer hold them.
+   * - slices off, clamps closed
+     - A closed clamp holds ``bisnp_valid`` low, so no BISnp first appears.
+   * - BIST
+     - Starts only with every tracker empty, and answers come from the top,
+       so no entry counts.
+   * - one result port stalled
+     - The slice's results on the other stream keep entering the top and are
+       counted as later up to 3. No more than 3 of them are in the top, so
+       none holds the BISnp, which waits for the stalled stream's earlier
+       results alone.
+   * - BISnp port stalled
+     - Entries keep counting, held at 3. Results never wait for a BISnp
+       while tracker entries are free.
+
+The first cycle costs one cycle a BISnp at the slice boundary, so a slice
+passes at most one BISnp every two cycles. The port still takes one a cycle
+from all slices, so the pace changes only where one slice sweeps alone with a
+fast host: a full slice then needs at least 8,192 cycles for its 4,096 BISnps.
+In the power-off bound, the BISnp's wait at the arbiter now starts no sooner
+than 4 cycles after its last earlier result entered the top (one cycle for the
+slice to count it, one for the registered choice, one for the load and one in
+the output register), and its first cycle is never a take. The ECO adds 36
+flags to the tracker and ten registers to ``sf_out`` (two counts of four bits,
+``bisnp_first`` and the stream of the result last taken), the oldest-first
+choice to the tracker's BISnp pick, and changes the arbiter's logic only.
+
 Top units
 ---------
 

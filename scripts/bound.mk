@@ -6,8 +6,11 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/bound.mk
 
 BOUND := $(BUILD)/power_bound
-BOUND_FILES = rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv)) tb/models/fakeram_256x64.sv \
-  tests/power_bound/sf_sweep_monitor.sv tests/power_bound/sf_power_bound_tb.sv
+# the folder that holds rtl/ and tests/, with its slash: empty for the release, the ECO's copy for release 1.1
+BOUND_SOURCE ?=
+BOUND_MONITOR := $(BOUND_SOURCE)tests/power_bound/sf_sweep_monitor.sv
+BOUND_FILES = $(BOUND_SOURCE)rtl/sf_pkg.sv $(filter-out $(BOUND_SOURCE)rtl/sf_pkg.sv,$(wildcard $(BOUND_SOURCE)rtl/*.sv)) \
+  tb/models/fakeram_256x64.sv $(BOUND_MONITOR) $(BOUND_SOURCE)tests/power_bound/sf_power_bound_tb.sv
 
 # power_bound RUN PLUSARGS [MONITOR]: one power-off, measured against both bounds and
 # the sweeper's allowances; the run's verdict is left in its folder
@@ -15,7 +18,7 @@ define power_bound
 	@mkdir -p $(BOUND)/$(1)
 	@rm -f $(BOUND)/$(1)/verdict
 	@start=$$(date +%s); \
-	$(call run_bound,sf_power_bound_tb,$(BOUND)/$(1)/sim.log,$(if $(3),$(subst tests/power_bound/sf_sweep_monitor.sv,$(3),$(BOUND_FILES)),$(BOUND_FILES)),$(2)); \
+	$(call run_bound,sf_power_bound_tb,$(BOUND)/$(1)/sim.log,$(if $(3),$(subst $(BOUND_MONITOR),$(3),$(BOUND_FILES)),$(BOUND_FILES)),$(2)); \
 	status=$$?; grep '^power_bound: ' $(BOUND)/$(1)/sim.log; grep -m 10 -iE '^(error|fatal)|: error' $(BOUND)/$(1)/sim.log; \
 	echo "power_bound: $(1) ran in $$(( $$(date +%s) - start )) s"; \
 	if test $$status -eq 0 && grep -q '^power_bound: corrected bound [0-9]* cycles, met$$' $(BOUND)/$(1)/sim.log; \
@@ -76,6 +79,6 @@ power-off-bound-tight:
 # must fail: the monitor's numbers for two sweeper states swapped
 power-off-bound-monitor:
 	@mkdir -p $(BOUND)/monitor
-	sed -f tests/cases/sweep_monitor_state_swap.sed tests/power_bound/sf_sweep_monitor.sv > $(BOUND)/monitor/sf_sweep_monitor.sv
+	sed -f tests/cases/sweep_monitor_state_swap.sed $(BOUND_MONITOR) > $(BOUND)/monitor/sf_sweep_monitor.sv
 	$(call power_bound,monitor,+host_delay=4 +ways=1,$(BOUND)/monitor/sf_sweep_monitor.sv)
 	$(call bound_verdicts,monitor)
