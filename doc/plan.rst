@@ -285,7 +285,12 @@ the offered entry with the largest sum of its two counts is the oldest, and
 ties go to the lowest index. A newer BISnp then never stands in front of an
 older one, which would make the older wait for results that are later for it.
 When both counts are full (3 each), the newer BISnp waits for nothing, because
-the top holds no more than 3 results of the slice on a stream.
+the top holds no more than 3 results of the slice on a stream. The oldest
+entries are found a cycle ahead and registered, and the entry chosen among them
+is registered too and held until it is loaded, so that neither the age
+comparison nor the output's skid flag lies on the path of the choice. An entry
+offered since the age was found is newer than every entry found, so it cannot
+be passed over.
 
 ``sf_out`` carries the two counts with the BISnp in its output register and
 skid entry, and adds each result taken until the BISnp first shows at the port.
@@ -349,12 +354,13 @@ passes at most one BISnp every two cycles. The port still takes one a cycle
 from all slices, so the pace changes only where one slice sweeps alone with a
 fast host: a full slice then needs at least 8,192 cycles for its 4,096 BISnps.
 In the power-off bound, the BISnp's wait at the arbiter now starts no sooner
-than 4 cycles after its last earlier result entered the top (one cycle for the
-slice to count it, one for the registered choice, one for the load and one in
-the output register), and its first cycle is never a take. The ECO adds 36
+than 5 cycles after its last earlier result entered the top (one cycle for the
+slice to count it, one for the age, one for the registered choice, one for the
+load and one in the output register), and its first cycle is never a take. The ECO adds 36
 flags to the tracker and ten registers to ``sf_out`` (two counts of four bits,
 ``bisnp_first`` and the stream of the result last taken), the oldest-first
-choice to the tracker's BISnp pick, and changes the arbiter's logic only.
+choice with its 36 registers to the tracker's BISnp pick, and changes the
+arbiter's logic only.
 
 Top units
 ---------

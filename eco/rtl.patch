@@ -248,24 +248,31 @@ diff -ru a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
  
    // replay slots
    logic [REPLAY_DEPTH-1:0] slot_valid;
-@@ -302,6 +305,9 @@
+@@ -300,8 +303,14 @@
  
-   // BISnp choice, registered: pending, with every earlier result gone
+   assign replay_empty = slot_valid == '0;
+ 
+-  // BISnp choice, registered: pending, with every earlier result gone
++  // BISnp choice, registered and held until loaded: pending, with every
++  // earlier result gone
    logic [TRACKER_DEPTH-1:0] bisnp_ready_entries;
 +  logic [TRACKER_DEPTH-1:0] bisnp_oldest;
++  logic [TRACKER_DEPTH-1:0] bisnp_oldest_q;
++  logic [TRACKER_DEPTH-1:0] bisnp_choice;
 +  logic [6:1] later_reached [TRACKER_DEPTH];
 +  logic [6:1] later_at_least;
    logic [TRACKER_DEPTH-1:0] bisnp_next;
    logic [TRACKER_DEPTH-1:0] bisnp_pick;
    logic [ENTRY_W-1:0] bisnp_next_index;
-@@ -312,10 +318,31 @@
+@@ -312,10 +321,35 @@
  
    always_comb begin
      for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
 -      bisnp_ready_entries[entry] = (entry_state[entry] == ENTRY_PENDING) && (entry_ahead[entry] == '0)
+-                                 && !(bisnp_load && bisnp_pick[entry]);
 +      bisnp_ready_entries[entry] = (entry_state[entry] == ENTRY_PENDING)
 +                                 && (entry_gone[entry] || (entry_ahead[entry] == '0))
-                                  && !(bisnp_load && bisnp_pick[entry]);
++                                 && !bisnp_pick[entry];
      end
 -    bisnp_next = first_entry(bisnp_ready_entries);
 +
@@ -288,11 +295,37 @@ diff -ru a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
 +    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
 +      bisnp_oldest[entry] = bisnp_ready_entries[entry] && ((later_at_least & ~later_reached[entry]) == '0);
 +    end
-+    bisnp_next = first_entry(bisnp_oldest);
++
++    // The choice of age is a cycle old. An entry offered since then is newer
++    // than all of it, so only the one chosen leaves it.
++    bisnp_choice = bisnp_oldest_q & bisnp_ready_entries;
++    bisnp_next = first_entry(bisnp_choice);
      bisnp_next_index = '0;
      for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
        if (bisnp_next[entry]) begin
-@@ -341,10 +368,12 @@
+@@ -328,23 +362,31 @@
+     if (!rst_n) begin
+       bisnp_candidate <= 1'b0;
+       bisnp_pick <= '0;
++      bisnp_oldest_q <= '0;
+     end else begin
+-      bisnp_candidate <= |bisnp_ready_entries;
+-      bisnp_pick <= bisnp_next;
++      bisnp_oldest_q <= bisnp_oldest;
++      if (!bisnp_candidate || bisnp_load) begin
++        bisnp_candidate <= |bisnp_choice;
++        bisnp_pick <= bisnp_next;
++      end
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    bisnp_index <= bisnp_next_index;
++    if (!bisnp_candidate || bisnp_load) begin
++      bisnp_index <= bisnp_next_index;
++    end
+   end
+ 
    always_comb begin
      bisnp_key = '0;
      bisnp_ld = '0;
@@ -305,7 +338,7 @@ diff -ru a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
        end
      end
      bisnp_load_data = '0;
-@@ -373,14 +402,23 @@
+@@ -373,14 +415,23 @@
      end
    end
  
