@@ -256,8 +256,11 @@ is left.
        then.
      - test=held_again (a replay held again, with B answered one to four cycles
        after A, three cases) and test=replay (replays of two lines with LD 0 at
-       its quota) (runs r22 and r23), and the message model, which fails on the
-       data property with the tracker match switched off (``make model``). Left:
+       its quota) (runs r22 and r23), and the message model with five
+       requests, which fails on the data property with the tracker match
+       switched off. Since the hold in the top joined the model, ``make model``
+       runs four requests, at which that failure does not appear, so the five
+       request case now needs the hold switched off (Models chapter). Left:
        the slot that a replay keeps until the hold decision is checked by the
        pipeline model only. The bench test that the Models chapter gives for it,
        with the BIRsp stepped through the five cycles around the hold decision,
@@ -317,3 +320,66 @@ is left.
        waiting, then a request to the same line) (runs r22 and r23). Left: no
        test holds a result port across the end of a BIST, where the same hold
        applies.
+
+Release 1.1
+-----------
+
+The change that holds a BISnp for its earlier results alone (Specification,
+BISnp wait in release 1.1) was reviewed in the same way before its RTL patch
+was final. Rows U1 to U4 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - U1
+     - A BISnp with no earlier results first shows while later results of its
+       slice stream through one port with ``mc_res0_ready`` high. The plan
+       took the top's count of the slice's results, which takes an accepted
+       result off only two cycles later, so it could read 4 or 5 against a
+       later count held at 3, and the BISnp would wait for results that had
+       already left.
+     - serious
+     - None needed in the design: the arbiter's count at the first cycle is
+       ``in_top`` less the results accepted in the cycle before, which is
+       exactly the results held in the top (at most 3 a stream). The plan now
+       says so.
+     - test=stray (a BISnp with no earlier results behind streaming later
+       results, which fails with that subtraction left out).
+   * - U2
+     - Two entries of one slice offered while the output is full: the newer
+       entry, loaded first by its lower index, waits for a result that is
+       later for the older one behind it, so the older BISnp is held for the
+       whole of a result port's stall.
+     - serious
+     - Offered entries are loaded oldest first: the entry with the largest
+       sum of later counts goes first, found a cycle ahead and registered.
+     - test=stray (the older BISnp leaves while the port stays stalled, which
+       fails with loading by index).
+   * - U3
+     - The plan did not say how the arbiter finds a BISnp's first cycle. Two
+       BISnps back to back keep ``bisnp_valid`` high, and an arbiter that
+       looks for a rising edge would take the second in its first cycle, with
+       its counts in the entry bits, ahead of an earlier result and with a
+       wrong BITag.
+     - serious
+     - The first cycle is a cycle with ``bisnp_valid`` high after a cycle in
+       which it was low or the BISnp was taken. The slice sets
+       ``bisnp_first`` on exactly those cycles, the arbiter's ``waiting``
+       flag finds them, and the slice port table gives the first-cycle word.
+     - test=stray (two BISnps back to back with an earlier result of the
+       second held at a stalled port, which fails when the first cycle is
+       missed).
+   * - U4
+     - A slice passes at most one BISnp every two cycles, so one full slice
+       sweeping alone with a fast host needs at least 8,192 cycles, and the
+       figures of run r32 for that case no longer hold.
+     - moderate
+     - The bound still holds. The power-off figures were measured again on
+       the ECO's RTL.
+     - ``make power-off-bound`` on the patched RTL (run r42).

@@ -272,8 +272,9 @@ controller. The protocol models assume it, and the testbench keeps to it.
 A BISnp counts as outstanding from the cycle its tracker entry is allocated
 until its BIRsp is taken, including the cycles in which it waits behind
 earlier results of its slice. The earlier results that it waits for are those
-already in the slice's result queue when the victim is chosen; the evicting
-lookup's own result is not among them. Release 1.0 also holds a BISnp behind
+already in the slice's result queue, or taken from it by the top and not yet
+accepted at a result port, when the victim is chosen; the evicting lookup's own
+result is not among them. Release 1.0 also holds a BISnp behind
 later results of its slice that reached the top before the BISnp did. Release
 1.1 holds it behind its earlier results alone.
 

@@ -32,6 +32,9 @@ messages       a result for a request with none outstanding, an eviction without
 progress       from every state, a state is reachable in which every request has
                its result, every tracker entry is free and a started sweep is done
 deadlock       every state but the final one has a successor (rumur ``stuck``)
+wait           in the step in which a BISnp first shows at the arbiter, the wait
+               set for each stream equals the BISnp's earlier results then in the
+               top
 ============== ==================================================================
 
 The pipeline model also checks that a finished sweep leaves no valid way. The
@@ -49,7 +52,8 @@ granted line enters the host cache when its result is accepted, and a BISnp
 invalidates the host's copy before its BIRsp is sent. BISnps and BIRsps travel
 in any order. A lookup that must evict while the tracker is full waits for a
 BIRsp, and a new request that would be held is taken only while a replay slot
-is free.
+is free. Results and BISnps pass to the memory controller and the host as
+described under BISnp hold below.
 
 ======================== =====
 size                     value
@@ -59,10 +63,12 @@ ways                     1
 tracker entries          2
 replay queue entries     3
 streams                  2
-requests in a run        5
+requests in a run        4
 ======================== =====
 
-Line 0 is cached and in the set at the start, which saves one request.
+Line 0 is cached and in the set at the start, which saves one request. With
+the hold in the top, five requests take the model past five minutes (see
+Left out).
 
 Pipeline model
 --------------
@@ -73,8 +79,8 @@ decision (edge 5), read data and compare (edges 6 and 7 as one stage), and
 write-back with victim selection and tracker allocation (edge 8). Each access
 carries the copy of the set that it read, and the write-back writes that copy
 as changed by the lookup, as the SRAM has no write mask. The result then goes
-to the stream's result FIFO, which stands for edge 9, the output queue and the
-merge. Requests arrive in a spine queue of two entries.
+to the slice's result queue, which stands for edge 9 and the output queue, and
+from there into the top. Requests arrive in a spine queue of two entries.
 
 Only the stalls and bypasses of the specification are modeled:
 
@@ -108,39 +114,91 @@ requests in a run        4
 One set is enough for every collision on a line, because the set interlock
 lets only one lookup of a set be between edge 4 and its write-back.
 
+BISnp hold
+----------
+
+Both models hold a BISnp as release 1.1 builds it when ``BISNP_HOLD_IN_TOP``
+is 1, which is the default. The result queue and the BISnp output move as
+separate steps, in any interleaving with the other rules, and are not tied to
+the pipeline model's clock.
+
+Results leave the slice through its one result queue in the order of their
+lookups. The top takes the head of the queue while it holds fewer than three of
+the slice's results on that stream, and each stream's results are accepted in
+order. At allocation a tracker entry takes the number of results in the queue
+and counts them down as the top takes them. Every result that the top takes
+after them is later, and the entry counts it for its stream, held at 3. An
+entry whose earlier results have all entered the top can be loaded into the
+output register, or into its skid entry behind the BISnp there, and goes on
+counting. In the step in which a BISnp first shows at the arbiter, the top
+sets its wait on each stream to the slice's results then in the top less the
+later count, or zero. Each result accepted on the stream counts the wait down,
+and the arbiter takes the BISnp in a later step once both waits are zero.
+
+The wait check compares the wait with a count that has no register: the
+results of the slice on each stream that were not yet accepted when the victim
+was chosen, counted down as they are accepted. With ``BISNP_HOLD_IN_TOP`` at 0
+a model keeps only that count, results go straight to one queue per stream, and
+a BISnp leaves when the count is zero, as the rule in "Tracker, replay and
+order" states it.
+
+======================================== =====
+size                                     value
+======================================== =====
+slice results per stream in the top      3
+BISnps in the output register and skid   2
+later count limit                        3
+======================================== =====
+
 Results
 -------
 
 The rules of the interface chapter's "Where requests meet" table, and the
 tracker match for replays, are constants at the top of each model. With the
 constant at 0, a model follows the architecture's "Tracker, replay and order"
-section as it stood before that rule. Each rule was switched off alone, and
-each run gave the counterexample below. Every counterexample is a bench test.
+section as it stood before that rule. Each rule was switched off alone, with
+the hold in the top, and each run gave the result below. Every counterexample
+is a bench test. With two threads the count of states explored before a
+failure changes from run to run.
 
 ========================================= ========= ==================================
 rule switched off                         model     first failure, states explored
 ========================================= ========= ==================================
-replays match the tracker                 messages  data, 533,147
-replay keeps its slot to the hold point   pipeline  order, 16,211
-BISnp after every earlier result          messages  inclusion, 1,705
-BISnp after every earlier result          pipeline  inclusion, 1,471
-lookups wait for the sweeper              pipeline  sweep leaves a valid way, 367
-sweeper waits for lookups                 pipeline  none (593,162 states)
-all of them                               pipeline  sweep leaves a valid way, 5,341
+replays match the tracker                 messages  none (2,854,925 states), and data,
+                                                    837,881, with five requests and
+                                                    ``BISNP_HOLD_IN_TOP`` at 0
+replay keeps its slot to the hold point   pipeline  order, 20,992
+BISnp after every earlier result          messages  inclusion, 34,501
+BISnp after every earlier result          pipeline  inclusion, 255,842
+lookups wait for the sweeper              pipeline  sweep leaves a valid way, 3,959
+sweeper waits for lookups                 pipeline  none (2,070,192 states)
+all of them                               pipeline  data, 568
 ========================================= ========= ==================================
 
-With every rule applied, the last ``make model`` run gave:
+The hold was also broken in copies of both models. Each copy gave a
+counterexample, shown as the first failure and the states explored.
+
+===================================== ================== ==================
+fault                                 messages           pipeline
+===================================== ================== ==================
+wait of release 1.0, all in the top   wait, 1,142        wait, 11,520
+wait set to zero                      wait, 5,955        wait, 9,956
+wait set to zero, wait check removed  inclusion, 10,914  inclusion, 229,211
+later count held at 2                 wait, 41,153       wait, 37,879
+===================================== ================== ==================
+
+With every rule applied and the hold in the top, the last ``make model`` run,
+on two threads, gave:
 
 ============ ============ ============ ========
 model        states       rules fired  time
 ============ ============ ============ ========
-messages     5,958,749    20,328,462   242 s
-pipeline     521,110      2,086,195    23 s
+messages     2,854,925    9,933,328    89 s
+pipeline     1,862,313    8,167,526    74 s
 ============ ============ ============ ========
 
-Most of the message model's time goes to the progress check, which rumur does
-on one thread after the search (about 40 s). A slower machine can bring it near
-the five-minute bound.
+Most of each model's time goes to the progress check, which rumur does on one
+thread after the search (about 60 s of each).
 
 Counterexamples as tests
 ------------------------
@@ -179,6 +237,18 @@ New request passes a replay at the slice input
   a lookup to the same set and returns the BIRsp in each of the five cycles
   around X2's edge 4, and checks the order of the two results.
 
+BISnp behind later results
+  V, of another LD, is cached in another set of the same slice. With
+  ``mc_res1_ready`` held low, a hit on V on stream 1 is granted, and a miss in
+  V's set on stream 0 evicts V, whose BISnp then waits at the arbiter for that
+  grant. Once the miss's own result is accepted, ``mc_res0_ready`` is held low,
+  W on stream 0 evicts X, and two hits on W follow on stream 0. The BISnp for X
+  waits in the skid entry while their three results fill the stream's registers
+  in the top. When ``mc_res1_ready`` rises, the BISnp for V leaves, and the
+  BISnp for X must follow with stream 0 still held. Release 1.0 holds it until
+  the three results are accepted, and a later count held at 2 holds it for one
+  of them.
+
 Lookup reads a set that the sweeper is emptying
   With X cached, power-off starts. The sweeper reads the set, and in the next
   cycle a request for W to the same set passes edge 4 and reads the set with X
@@ -210,6 +280,15 @@ These points were open and were fixed as follows to build the models.
   slice output when its victim was evicted, on both streams. The evicting
   lookup's own result is not among them. The models assume that a result
   accepted at ``mc_res`` reaches the host before a BISnp that leaves later.
+* Earlier results already in the top when the victim is chosen count as
+  earlier too. The top's wait covers them without a count of their own,
+  because on their stream they are older than every later result.
+* The slice's result queue is one queue for both streams. The top takes its
+  head only while that stream has fewer than three of the slice's results in
+  the top, so a stalled stream also stops the other stream's results queued
+  behind it.
+* When several entries have their earlier results in the top, the order in
+  which they are loaded into the output register is free.
 * Allocation is enabled or stopped at edge 8. A lookup that writes back after
   power-off has started does not allocate, so a sweeper access that overtook
   an older lookup to its set found no fault at these sizes. The sweeper still
@@ -230,3 +309,16 @@ merge of eight slices, and host data values. S and A are one cached state. The
 tracker match for replays has a counterexample only in the message model. The
 pipeline model at its size has no run with three held lines, which that case
 needs, and passes with the match switched off.
+
+With the hold in the top, the message model runs four requests. The replay of
+a line that is evicted again needs five, so its counterexample is found only
+with ``BISNP_HOLD_IN_TOP`` at 0 and ``REQUESTS`` at 5, which ``make model``
+does not run. At five requests with the hold, one run explored 50,817,751
+states and found no error, in 2,465 s on two threads, of which about 590 s was
+the search.
+
+The hold leaves out the cycle in which the tracker's later count lags a result
+taken and its addition at the load, the BISnp word whose first cycle carries
+the counts in place of entry bits 3:0, the slice's eight result credits, the
+results and BISnps of other slices with the round robins of the merge and the
+arbiter, and the resets of the counts.

@@ -5,12 +5,19 @@ const
   WAYS: 1;
   TRACKER_DEPTH: 2;
   REPLAY_DEPTH: 3;
-  REQUESTS: 5;
+  REQUESTS: 4;
   STREAMS: 2;
+  TOP_DEPTH: 3;
+  OUTPUT_DEPTH: 2;
+  LATER_LIMIT: 3;
 
   -- second-review rules, 1 to apply
   REPLAY_TRACKER_MATCH: 1;
   BISNP_AFTER_RESULTS: 1;
+
+  -- 1 for the release 1.1 hold in the slice and the top, 0 for the tracker's
+  -- own count of its earlier results
+  BISNP_HOLD_IN_TOP: 1;
 
 type
   line_t: 0..LINES-1;
@@ -21,9 +28,15 @@ type
   request_t: 0..REQUESTS-1;
   request_count_t: 0..REQUESTS;
   stream_t: 0..STREAMS-1;
+  top_count_t: 0..TOP_DEPTH;
+  output_t: 0..OUTPUT_DEPTH-1;
+  output_count_t: 0..OUTPUT_DEPTH;
+  later_t: 0..LATER_LIMIT;
 
   request_status_t: enum { R_FREE, R_INPUT, R_HELD, R_RESULT, R_DONE };
-  entry_status_t: enum { T_FREE, T_WAIT, T_SENT, T_ANSWERED };
+
+  -- T_OUTPUT in the output register or skid, T_SHOWN at the arbiter with its wait set
+  entry_status_t: enum { T_FREE, T_WAIT, T_OUTPUT, T_SHOWN, T_SENT, T_ANSWERED };
 
   request_r: record
     status: request_status_t;
@@ -42,7 +55,12 @@ type
   entry_r: record
     status: entry_status_t;
     line: line_t;
+
+    -- with the hold in the top, earlier has no register and only checks the wait
     earlier: array [stream_t] of request_count_t;
+    ahead: request_count_t;
+    later: array [stream_t] of later_t;
+    wait: array [stream_t] of top_count_t;
   end;
 
   replay_r: record
@@ -57,8 +75,12 @@ var
   tracker: array [entry_t] of entry_r;
   replay: array [slot_t] of replay_r;
   replay_count: queue_count_t;
+  slice_results: array [request_t] of request_t;
+  slice_count: request_count_t;
   results: array [stream_t] of array [request_t] of request_t;
   result_count: array [stream_t] of request_count_t;
+  output: array [output_t] of entry_t;
+  output_count: output_count_t;
   host: array [line_t] of boolean;
 
 -- lookups
@@ -162,6 +184,8 @@ begin
   undefine replay[replay_count];
 end;
 
+-- with the hold in the top, results wait in the slice's result queue and
+-- results[s] holds those of stream s in the top
 procedure put_result(r: request_t; granted: boolean);
 var
   s: stream_t;
@@ -169,8 +193,28 @@ begin
   s := request[r].stream;
   request[r].status := R_RESULT;
   request[r].granted := granted;
-  results[s][result_count[s]] := r;
-  result_count[s] := result_count[s] + 1;
+  if BISNP_HOLD_IN_TOP = 1 then
+    slice_results[slice_count] := r;
+    slice_count := slice_count + 1;
+  else
+    results[s][result_count[s]] := r;
+    result_count[s] := result_count[s] + 1;
+  end;
+end;
+
+function pending(s: stream_t): request_count_t;
+var
+  n: request_count_t;
+begin
+  n := result_count[s];
+  for i: request_t do
+    if i < slice_count then
+      if request[slice_results[i]].stream = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 procedure look_up(r: request_t);
@@ -210,7 +254,13 @@ begin
     tracker[e].status := T_WAIT;
     tracker[e].line := ways[v].line;
     for s: stream_t do
-      tracker[e].earlier[s] := result_count[s];
+      tracker[e].earlier[s] := pending(s);
+    end;
+    if BISNP_HOLD_IN_TOP = 1 then
+      tracker[e].ahead := slice_count;
+      for s: stream_t do
+        tracker[e].later[s] := 0;
+      end;
     end;
   end;
   if forall u: way_t do u = v | (ways[u].valid & ways[u].recent) end then
@@ -337,13 +387,105 @@ end;
 
 ruleset e: entry_t do
   rule "BISnp leaves"
-    tracker[e].status = T_WAIT
+    BISNP_HOLD_IN_TOP = 0 & tracker[e].status = T_WAIT
     & (BISNP_AFTER_RESULTS = 0 | forall s: stream_t do tracker[e].earlier[s] = 0 end)
   ==>
   begin
     tracker[e].status := T_SENT;
     undefine tracker[e].earlier;
   end;
+end;
+
+-- release 1.1 hold
+
+rule "top takes a result from the slice"
+  BISNP_HOLD_IN_TOP = 1 & slice_count > 0
+  & result_count[request[slice_results[0]].stream] < TOP_DEPTH
+==>
+var
+  r: request_t;
+  s: stream_t;
+begin
+  r := slice_results[0];
+  s := request[r].stream;
+  results[s][result_count[s]] := r;
+  result_count[s] := result_count[s] + 1;
+
+  for i: request_t do
+    if i + 1 < slice_count then
+      slice_results[i] := slice_results[i + 1];
+    end;
+  end;
+  slice_count := slice_count - 1;
+  undefine slice_results[slice_count];
+
+  -- earlier results leave the queue first, and every one after them is later
+  for e: entry_t do
+    if tracker[e].status = T_WAIT & tracker[e].ahead > 0 then
+      tracker[e].ahead := tracker[e].ahead - 1;
+    elsif tracker[e].status = T_WAIT | tracker[e].status = T_OUTPUT then
+      if tracker[e].later[s] < LATER_LIMIT then
+        tracker[e].later[s] := tracker[e].later[s] + 1;
+      end;
+    end;
+  end;
+end;
+
+ruleset e: entry_t do
+  rule "BISnp loaded into the output register"
+    BISNP_HOLD_IN_TOP = 1 & tracker[e].status = T_WAIT
+    & (BISNP_AFTER_RESULTS = 0 | tracker[e].ahead = 0)
+    & output_count < OUTPUT_DEPTH
+  ==>
+  begin
+    output[output_count] := e;
+    output_count := output_count + 1;
+    tracker[e].status := T_OUTPUT;
+    undefine tracker[e].ahead;
+  end;
+end;
+
+rule "BISnp first shows at the top"
+  BISNP_HOLD_IN_TOP = 1 & output_count > 0 & tracker[output[0]].status = T_OUTPUT
+==>
+var
+  e: entry_t;
+begin
+  e := output[0];
+  for s: stream_t do
+    if BISNP_AFTER_RESULTS = 1 & result_count[s] > tracker[e].later[s] then
+      tracker[e].wait[s] := result_count[s] - tracker[e].later[s];
+    else
+      tracker[e].wait[s] := 0;
+    end;
+    if BISNP_AFTER_RESULTS = 1 then
+      assert tracker[e].wait[s] = tracker[e].earlier[s]
+        "BISnp wait differs from its earlier results in the top";
+    end;
+  end;
+  tracker[e].status := T_SHOWN;
+  undefine tracker[e].later;
+end;
+
+rule "BISnp taken by the arbiter"
+  BISNP_HOLD_IN_TOP = 1 & output_count > 0 & tracker[output[0]].status = T_SHOWN
+  & forall s: stream_t do tracker[output[0]].wait[s] = 0 end
+==>
+var
+  e: entry_t;
+begin
+  e := output[0];
+  tracker[e].status := T_SENT;
+  undefine tracker[e].earlier;
+  undefine tracker[e].wait;
+
+  for i: output_t do
+    if i + 1 < output_count then
+      output[i] := output[i + 1];
+    end;
+  end;
+  output_count := output_count - 1;
+  undefine output[output_count];
 end;
 
 ruleset e: entry_t do
@@ -397,9 +539,14 @@ ruleset s: stream_t do
     undefine results[s][result_count[s]];
 
     for e: entry_t do
-      if tracker[e].status = T_WAIT then
+      if tracker[e].status = T_WAIT | tracker[e].status = T_OUTPUT | tracker[e].status = T_SHOWN then
         if tracker[e].earlier[s] > 0 then
           tracker[e].earlier[s] := tracker[e].earlier[s] - 1;
+        end;
+      end;
+      if tracker[e].status = T_SHOWN then
+        if tracker[e].wait[s] > 0 then
+          tracker[e].wait[s] := tracker[e].wait[s] - 1;
         end;
       end;
     end;
@@ -434,10 +581,14 @@ begin
   end;
   undefine replay;
   replay_count := 0;
+  undefine slice_results;
+  slice_count := 0;
   undefine results;
   for s: stream_t do
     result_count[s] := 0;
   end;
+  undefine output;
+  output_count := 0;
   for l: line_t do
     host[l] := l = 0;
   end;
@@ -450,7 +601,7 @@ invariant "inclusion: a line the host holds is tracked"
     host[l] ->
       (exists w: way_t do ways[w].valid & ways[w].line = l end)
       | (exists e: entry_t do
-           (tracker[e].status = T_WAIT | tracker[e].status = T_SENT) & tracker[e].line = l
+           tracker[e].status != T_FREE & tracker[e].status != T_ANSWERED & tracker[e].line = l
          end)
   end;
 
