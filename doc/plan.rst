@@ -776,6 +776,48 @@ outlived H + 10 cycles. Runs with lookups also lost 4 bank cycles in a row
 before a read and took 10 cycles for an empty set. The bound and the
 allowances above were corrected for these findings from the RTL.
 
+In release 1.1 a BISnp waits at the arbiter for its earlier results alone
+(BISnp wait in release 1.1). The last of them entered the top at least 5
+cycles before the BISnp first shows there, so it is taken within 5 more cycles
+and counted as left 2 cycles after that, and the allowance for the arbiter
+wait falls from 11 to 7 cycles. The first cycle, which is never a take, lies
+within those 7. The BISnp term becomes N + 8V + 90 + H + 10 and the tracker
+term ceil(V / 36) x (H + 108) + 576, so the power-off bound is
+
+    max(N + 8V + H + 100, ceil(V / 36) x (H + 108) + 576) + V + 6,376
+
+clk_core cycles and 4 clk_pm cycles. A full filter gives 76,545 cycles with
+H = 400 (92,929 in release 1.0), and the tracker term is the larger above
+H = 466. ``make power-off-bound`` runs the same fifteen power-offs on the
+patched RTL with this bound and allowance (run r42):
+
+===================== =========================== ====== ============ ============
+fill                  lookups                     H      release 1.0  release 1.1
+===================== =========================== ====== ============ ============
+every slice full      none                        4      32,824       32,833
+every slice full      none                        400    47,122       47,347
+every slice full      none                        607    70,719       70,953
+one slice full        none                        4      6,196        8,255
+one line in every set none                        4      4,155        4,155
+every slice full      random                      4      32,887       32,887
+every slice full      random                      400    48,867       48,696
+every slice full      aimed at slice 0            4      32,860       32,860
+every slice full      aimed at each slice in turn 400    47,374       47,545
+one slice full        random                      4      14,137       8,282
+one slice full        aimed at slice 3 (empty)    4      6,232        8,282
+one line in every set aimed at slice 3            4      4,191        4,182
+one slice full        order                       4      19,478       8,291
+one slice full        order                       400    47,545       47,455
+every slice full      order                       4      32,851       32,851
+===================== =========================== ====== ============ ============
+
+Every run meets the new bound (the smallest margin is 23%, at H = 607), and no
+BISnp waited more than 5 cycles at the arbiter. Where one slice sweeps alone,
+release 1.1 pays a cycle a BISnp at the slice boundary, so the sweep without
+lookups takes 8,255 cycles where release 1.0 took 6,196. With lookups the
+later results no longer hold the sweep's BISnps, and one full slice powers off
+in about 8,290 cycles where it took 14,137 and 19,478.
+
 The top's floorplan reads the UPF through the router's reader before the rows
 are made. The reader makes VDD, VDD_SF and VSS with their ports, joins the
 supply pins of every cell as the domains say, and keeps the isolation
