@@ -152,6 +152,7 @@ include flow/top.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk

@@ -208,8 +208,10 @@ drc-windows:
 # when every SRAM was accessed each cycle
 .PHONY: march-ir march-ir-bad
 MARCH_RUNS ?= $(BUILD)/signoff
+MARCH_SLICE ?= sf_slice_march
+MARCH_TOP ?= sf_top_march
 march-ir:
-	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/sf_slice_march/report.json --top $(MARCH_RUNS)/sf_top_march/report.json
+	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/$(MARCH_SLICE)/report.json --top $(MARCH_RUNS)/$(MARCH_TOP)/report.json
 
 march-ir-bad:
-	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/sf_slice_march/report.json --top tests/cases/march_ir_top_before.json
+	python3 scripts/march_ir.py --slice $(MARCH_RUNS)/$(MARCH_SLICE)/report.json --top tests/cases/march_ir_top_before.json

@@ -29,6 +29,10 @@ step() {
 step lock signoff lock
 step slice-function signoff run signoff/sf_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench,mutants,coverage} -j 12 --out build/ci/signoff_slice
 step top-function signoff run signoff/sf_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,mutants,coverage} -j 12 --out build/ci/signoff_top
+# release 1.1: the ECO's patched RTL and bench, at both of its configurations
+step eco-src make eco-src
+step slice-eco-function signoff run signoff/sf_slice_eco.toml --only ${CI_ECO_CHECKS:-lock,design,bench} -j 12 --out build/ci/signoff_slice_eco
+step top-eco-function signoff run signoff/sf_top_eco.toml --only ${CI_ECO_CHECKS:-lock,design,bench} -j 12 --out build/ci/signoff_top_eco
 step slice-flow make ci-flow
 step slice-equiv make equiv-slice
 step slice-early signoff run signoff/sf_slice.toml --early build/sf_slice/3_1_global_place.def --out build/ci/early_slice
