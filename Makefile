@@ -153,6 +153,7 @@ include flow/top.mk
 -include flow/top_backend.mk
 include flow/handoff.mk
 include flow/eco.mk
+include tools/eco_bench.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk

@@ -342,7 +342,148 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
        code = word[RES_CODE_LSB +: 4];
        data = word[RES_DATA_LSB +: 32];
        if (item.expected_code >= 0 && code != item.expected_code)
-@@ -1345,6 +1350,108 @@
+@@ -1317,6 +1322,140 @@
+     drain();
+     check_registers();
+ 
++    // A BISnp whose last earlier result is accepted in the cycle before it
++    // first shows, while its later results stream through the other port. The
++    // arbiter's count of results in the top still holds that result then, and
++    // must not keep the BISnp waiting for another result on its port. The
++    // release of the earlier result is stepped across that cycle, and the two
++    // ports swap at each step.
++    note("BISnps first shown as their last earlier result leaves");
++    host_delay = 40;
++    fill_set(5, 320, owners, 11000, lines);
++    settle();
++    for (int offset = 8; offset < 19; offset++) begin
++      int held;
++      int snoops;
++      int tickets[$];
++      held = offset % 2;
++      res_ready_hold[held] = 1'b1;
++      tick();
++      snoops = snoops_total;
++      tickets.push_back(push(held, memory_word(3, META_I, line_at(5, 330 + offset, 11100 + offset))));
++      tick(4);
++      void'(push(1 - held, memory_word(3, META_S, line_at(5, 320, 11200 + offset))));
++      for (int index = 0; index < 6; index++)
++        void'(push(1 - held, memory_word(3, META_I, line_at(5, 360 + index, 11300 + 10 * offset + index))));
++      tick(offset);
++      res_ready_hold[held] = 1'b0;
++      wait_tickets(tickets, 20, "earlier result of a slice 5 BISnp");
++      wait_snoops(snoops + 1, 40, $sformatf("BISnp of slice 5 after its earlier result (step %0d)", offset));
++      drain();
++    end
++
++    // Two entries of one slice are offered while its BISnp output is full.
++    // The older (entry 7) counts a result held at port 1 as later, and the
++    // newer (entry 0, freed meanwhile) waits for that result. The older BISnp
++    // must leave first, while port 1 stays stalled.
++    note("an older and a newer BISnp offered behind a full output");
++    begin
++      int snoops;
++      fill_set(6, 340, owners, 11400, lines);
++      fill_set(6, 341, owners, 11500, lines);
++      settle();
++      host_hold = 1'b1;
++      void'(push(0, memory_word(3, META_S, line_at(6, 340, 11420))));
++      wait_snoops(snoops_total + 1, 100, "BISnp of slice 6 held by the host");
++      bisnp_ready_percent = 0;
++      for (int index = 0; index < 6; index++)
++        void'(push(0, memory_word(3, META_S, line_at(6, 340, 11421 + index))));
++      void'(push(0, memory_word(3, META_S, line_at(6, 341, 11520))));
++      settle();
++      tick(20);
++      release_snoops();
++      host_hold = 1'b0;
++      tick(10);
++      res_ready_hold[1] = 1'b1;
++      void'(push(1, memory_word(3, META_I, line_at(6, 342, 11530))));
++      tick(4);
++      void'(push(0, memory_word(3, META_S, line_at(6, 341, 11521))));
++      tick(30);
++      snoops = snoops_total;
++      bisnp_ready_percent = 100;
++      tick(40);
++      if (snoops_total < snoops + 7)
++        model.fail($sformatf("slice 6: %0d of 7 BISnps left, the older held behind the newer at stalled port 1",
++                             snoops_total - snoops));
++      res_ready_hold[1] = 1'b0;
++      wait_snoops(snoops + 8, 60, "newer BISnp of slice 6");
++      drain();
++    end
++
++    // Two BISnps leave the slice back to back. The first waits for a result
++    // at port 0, the second also for a later one at port 1. The second's
++    // first cycle follows the first's take with bisnp_valid still high.
++    note("two BISnps back to back, the second behind a stalled result port");
++    begin
++      int snoops;
++      fill_set(2, 350, owners, 11600, lines);
++      settle();
++      snoops = snoops_total;
++      res_ready_hold = '{1'b1, 1'b1};
++      tick();
++      void'(push(0, memory_word(3, META_I, line_at(2, 351, 11620))));
++      tick(4);
++      void'(push(0, memory_word(3, META_S, line_at(2, 350, 11630))));
++      tick(4);
++      void'(push(1, memory_word(3, META_I, line_at(2, 352, 11640))));
++      tick(4);
++      void'(push(0, memory_word(3, META_S, line_at(2, 350, 11631))));
++      tick(40);
++      if (snoops_total != snoops)
++        model.fail($sformatf("slice 2: %0d BISnps left ahead of a result at stalled port 0", snoops_total - snoops));
++      res_ready_hold[0] = 1'b0;
++      tick(40);
++      if (snoops_total != snoops + 1)
++        model.fail($sformatf("slice 2: %0d BISnps left with port 1 stalled, expected 1", snoops_total - snoops));
++      res_ready_hold[1] = 1'b0;
++      wait_snoops(snoops + 2, 60, "second BISnp of slice 2");
++      drain();
++    end
++
++    // With the BISnp port stalled, slice 3 fills the arbiter and slice 1
++    // allocates 35 entries, so that all but the first two are loaded after
++    // a lookup whose result then waits at stalled port 0. That result is
++    // later for every entry, and each must count it when loaded.
++    note("later counts of every tracker entry");
++    begin
++      int snoops;
++      host_hold = 1'b1;
++      fill_set(3, 410, owners, 12000, lines);
++      for (int set = 0; set < 5; set++)
++        fill_set(1, 400 + set, owners, 12100 + 10 * set, lines);
++      settle();
++      snoops = snoops_total;
++      bisnp_ready_percent = 0;
++      for (int index = 0; index < 3; index++)
++        void'(push(index % 2, memory_word(3, META_S, line_at(3, 410, 12010 + index))));
++      settle();
++      tick(20);
++      for (int index = 0; index < 35; index++)
++        void'(push(index % 2, memory_word(3, META_S, line_at(1, 400 + index % 5, 12200 + index))));
++      settle();
++      tick(20);
++      res_ready_hold[0] = 1'b1;
++      void'(push(0, memory_word(3, META_I, line_at(1, 405, 12300))));
++      tick(40);
++      bisnp_ready_percent = 100;
++      tick(120);
++      if (snoops_total < snoops + 38)
++        model.fail($sformatf("%0d of 38 BISnps left, the rest held behind a later result at stalled port 0",
++                             snoops_total - snoops));
++      res_ready_hold[0] = 1'b0;
++      release_snoops();
++      host_hold = 1'b0;
++      drain();
++    end
++
+     // BISnps queued behind a stalled port, from each slice alone and then from two slices
+     note("BISnps waiting at the port");
+     for (int way = 0; way < WAYS; way++) begin
+@@ -1345,6 +1484,108 @@
      wait_snoops(snoops_total + 12, 200, "BISnps of slices 2 and 7");
      drain();
  
@@ -451,7 +592,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // evictions in every slice against a port that is mostly not ready
      build_pool(8, 1, 12, 9900);
      bisnp_ready_percent = 25;
-@@ -1979,6 +2086,9 @@
+@@ -1979,6 +2220,9 @@
    task automatic finish_run();
      drain();
      model.check_idle();

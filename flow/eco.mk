@@ -17,7 +17,7 @@ eco-synth: $(ECO_SLICE)/synth/synth.v $(ECO_TOP)/synth/synth.v
 
 # copies of the sources with the patches applied; each patch must apply cleanly
 $(ECO)/src.stamp: FORCE
-	$(call stamp,$(wildcard rtl/*.sv) $(wildcard tb/*) $(shell find tests -type f | sort) $(ECO_PATCHES),)
+	$(call stamp,$(wildcard rtl/*.sv) $(shell find tb tests -type f | sort) $(ECO_PATCHES),)
 
 $(ECO_SRC)/files: $(ECO)/src.stamp
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -84,3 +84,39 @@ $(ECO_TOP)/synth/synth.v: $(ECO_TOP)/synth.stamp
 	@$(call synth_summary,$(ECO_TOP)/logs/1_synth.log)
 
 -include flow/eco_layout.mk
+
+# comparison of release 1.0's routed netlists with the ECO synthesis, and the patch that
+# the layout applies; --check applies the patch in memory and simulates it again
+.PHONY: eco-diff eco-diff-bad
+ECO_DIFF_SCRIPTS := flow/eco/netlist.py flow/eco/netlist_diff.py
+ECO_SLICE_DIFF_VIEWS = $(SS_LIBS) $(SRAM_LIB) --lef $(SRAM_LEF)
+ECO_TOP_DIFF_VIEWS = $(SS_LIBS) $(SLICE)/abstract_final/sf_slice_ss.lib --lef $(SLICE)/abstract_final/sf_slice.lef
+ECO_SLICE_DIFF = python3 flow/eco/netlist_diff.py --level sf_slice --old $(SLICE)/final/sf_slice.def \
+  --new $(ECO_SLICE)/synth/synth.v --liberty $(ECO_SLICE_DIFF_VIEWS)
+ECO_TOP_DIFF = python3 flow/eco/netlist_diff.py --level sf_top --old $(TOP)/final/sf_top.def \
+  --new $(ECO_TOP)/synth/synth.v --liberty $(ECO_TOP_DIFF_VIEWS)
+
+eco-diff: $(ECO_SLICE)/diff/patch.json $(ECO_TOP)/diff/patch.json
+
+$(ECO_SLICE)/diff.stamp: $(SLICE)/final/sf_slice.def $(ECO_SLICE)/synth/synth.v FORCE
+	$(call stamp,$(SLICE)/final/sf_slice.def $(ECO_SLICE)/synth/synth.v $(SS_LIBS) $(SRAM_LIB) $(SRAM_LEF) $(ECO_DIFF_SCRIPTS),)
+
+$(ECO_SLICE)/diff/patch.json: $(ECO_SLICE)/diff.stamp
+	@mkdir -p $(@D)
+	$(ECO_SLICE_DIFF) --patch $@ --report $(@D)/report.txt --check
+
+$(ECO_TOP)/diff.stamp: $(TOP)/final/sf_top.def $(ECO_TOP)/synth/synth.v FORCE
+	$(call stamp,$(TOP)/final/sf_top.def $(ECO_TOP)/synth/synth.v $(SS_LIBS) $(SLICE)/abstract_final/sf_slice_ss.lib \
+	  $(SLICE)/abstract_final/sf_slice.lef $(ECO_DIFF_SCRIPTS),)
+
+$(ECO_TOP)/diff/patch.json: $(ECO_TOP)/diff.stamp
+	@mkdir -p $(@D)
+	$(ECO_TOP_DIFF) --patch $@ --report $(@D)/report.txt --check
+
+# must fail: the slice patch with one input of an added cell moved to another net
+ECO_BAD_PATCH := $(BUILD)/cases/eco_patch_moved_pin/patch.json
+
+eco-diff-bad: $(ECO_SLICE)/diff/patch.json
+	@mkdir -p $(dir $(ECO_BAD_PATCH))
+	python3 tests/cases/eco_patch_moved_pin.py $< $(ECO_BAD_PATCH)
+	$(ECO_SLICE_DIFF) --check-patch $(ECO_BAD_PATCH)
