@@ -20,10 +20,12 @@ libs_yaml=$(printf "'%s', " $libs)
 clocks=${EQUIV_CLOCKS:-clk}
 clocks_yaml=$(printf "'%s', " $clocks)
 
-# the RTL as synthesis read it, without the scan outputs
+# the RTL as synthesis read it, without the scan outputs; EQUIV_RTL_FILES may leave out the
+# sources of a block that the netlist holds as a macro
+rtl_files=${EQUIV_RTL_FILES:-$(cat "$RESULTS/synth/rtl/files")}
 gatesyn ref --top "$DESIGN" $lib_args --remove-port scan_out \
   --findings "$work/rtl/in/ref.found" -o "$work/rtl/in/ref.v" \
-  $(cat "$RESULTS/synth/rtl/files") > "$work/rtl/ref.log" 2>&1
+  $rtl_files > "$work/rtl/ref.log" 2>&1
 cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/ref.v.boxes"
 cp -r "$RESULTS/synth/stages" "$work/rtl/in/stages"
 
