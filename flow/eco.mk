@@ -120,3 +120,20 @@ eco-diff-bad: $(ECO_SLICE)/diff/patch.json
 	@mkdir -p $(dir $(ECO_BAD_PATCH))
 	python3 tests/cases/eco_patch_moved_pin.py $< $(ECO_BAD_PATCH)
 	$(ECO_SLICE_DIFF) --check-patch $(ECO_BAD_PATCH)
+
+# equivalence of each ECO netlist with the patched RTL, through its synthesis
+.PHONY: eco-equiv-slice eco-equiv-top
+$(eval $(call eco_slice_synth_env,eco-equiv-slice))
+eco-equiv-slice: $(ECO_SLICE)/final/sf_slice.v
+	$(call run_equiv,$<,$(ECO_SLICE)/equiv_final)
+
+# The reference leaves the slices as blocks, as the top's synthesis did.
+$(eval $(call eco_top_synth_env,eco-equiv-top))
+eco-equiv-top: export EQUIV_CLOCKS := clk_core clk_pm
+eco-equiv-top: export EQUIV_RESET := rst_core_n:0
+eco-equiv-top: export EQUIV_RTL_FILES = $(filter-out %/sf_slice.sv,$(shell cat $(ECO_TOP)/synth/rtl/files))
+eco-equiv-top: $(ECO_TOP)/final/sf_top.v
+	MACRO_LIB_FILES=$$(realpath $(SLICE)/abstract/sf_slice_ss.lib) $(call run_equiv,$<,$(ECO_TOP)/equiv_final)
+
+# hand-off views of release 1.1
+include flow/eco_handoff.mk

@@ -91,6 +91,9 @@ handoff: slice-final top-final top-abstract-final $(SLICE_HANDOFF_SDC) $(TOP_HAN
 HANDOFF_IN ?= $(HANDOFF)
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_LEVELS := sf_slice sf_top
+HANDOFF_TOP_DB ?= $(TOP)/6_final.odb
+HANDOFF_SLICE_LEF ?= $(TOP_SLICE_LEF)
+HANDOFF_TOP_STAMP ?= $(TOP)/floorplan.stamp
 
 handoff-check: handoff-check-views handoff-check-access handoff-check-gds
 
@@ -107,11 +110,11 @@ handoff-check-views:
 	    grep '^liberty: ' $(HANDOFF_CHECK)/views/$$level/lib_$$corner.log; \
 	  done; \
 	done
-	@export DESIGN=sf_slice ROUTED_DB=$(TOP)/6_final.odb OUT=$(HANDOFF_CHECK)/views/routed_sf_slice.tsv; \
+	@export DESIGN=sf_slice ROUTED_DB=$(HANDOFF_TOP_DB) OUT=$(HANDOFF_CHECK)/views/routed_sf_slice.tsv; \
 	  $(call run_pnr,flow/handoff/routed_master.tcl,$(HANDOFF_CHECK)/views/routed.log) || exit 1; \
 	  grep '^routed: ' $(HANDOFF_CHECK)/views/routed.log
 	python3 scripts/handoff_views.py --handoff $(HANDOFF_IN) --dumps $(HANDOFF_CHECK)/views \
-	  --built-lef $(TOP_SLICE_LEF) --top-stamp $(TOP)/floorplan.stamp
+	  --built-lef $(HANDOFF_SLICE_LEF) --top-stamp $(HANDOFF_TOP_STAMP)
 
 # each abstract alone in a small die, the slice in both of its orientations in the top
 HANDOFF_ACCESS := sf_slice:R0 sf_slice:MX sf_top:R0
