@@ -251,6 +251,7 @@ class Editor:
         self.net_names = set(old.nets)
         self.ties = {}
         self.notes = []
+        self.port_nets = set(old.port_nets.values())
 
         # old nets by function, constants only from tie cells
         self.by_value = {}
@@ -315,6 +316,11 @@ class Editor:
                     shared = sum(1 for load in self.clock_loads[net] if load.startswith(scope + "."))
                     return (-shared, -len(self.clock_loads[net]), net)
                 return min(leaves, key=nearness)
+        # a port's own net is taken only where no buffered copy exists, so that new logic
+        # stays behind the release's port buffers
+        inside = [net for net in candidates if net not in self.port_nets]
+        if inside:
+            candidates = inside
         levels = self.old_sim.levels
         return min(candidates, key=lambda net: (levels.get(net, 0), net))
 
@@ -457,29 +463,11 @@ def build_patch(level, old, new, library, seed):
                 clock_of = instance.name if pin == "CLK" else None
                 editor.pins[instance.name][pin] = editor.realize(instance.pins[pin], clock_of)
 
-    # changed outputs take the new driver
-    port_nets = set(old.port_nets.values())
+    # changed outputs take the new driver, through a buffer of their own as in the release
     for port, old_net, new_net in changed_ports:
         source = editor.realize(new_net)
-        driver_names = [name for name, pins in editor.pins.items()
-                        if name in editor.added and source in [pins[pin] for pin in
-                                                               editor.library.cell(editor.masters[name]).outputs()
-                                                               if pin in pins]]
-        if source in editor.created_nets and source not in port_nets and driver_names \
-                and source not in editor.ties.values():
-            for pins in editor.pins.values():
-                for pin, net in pins.items():
-                    if net == source:
-                        pins[pin] = old_net
-            for net, target in editor.memo.items():
-                if target == source:
-                    editor.memo[net] = old_net
-            editor.created_nets.discard(source)
-            editor.net_names.discard(source)
-        else:
-            master, input_pin, output_pin = PORT_BUFFER
-            editor.add_instance("eco_buffer_" + escape(port), master, {input_pin: source, output_pin: old_net})
-        port_nets.add(old_net)
+        master, input_pin, output_pin = PORT_BUFFER
+        editor.add_instance("eco_buffer_" + escape(port), master, {input_pin: source, output_pin: old_net})
         changed.append(("port", port))
 
     # removed registers, with the scan chain closed over them
