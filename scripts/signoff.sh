@@ -105,6 +105,64 @@ fi
 step march-ir make march-ir
 step march-ir-bad must_fail make march-ir-bad
 
+# release 1.1: the ECO on release 1.0's routed databases, its own hand-off set, the sign-off
+# command at each ECO configuration, and the project's own checks on the ECO's netlists
+eco_run=${ECO_HANDOFF_RUN:-unnamed}
+step eco-build make handoff-eco ECO_HANDOFF_RUN="$eco_run"
+step eco-handoff-check make handoff-check-eco
+step eco-equiv-slice make eco-equiv-slice
+step eco-equiv-top make eco-equiv-top
+step eco-bench make eco-bench
+for fault in present age first; do
+  step eco-bench-fault-$fault make eco-bench-fault-$fault
+done
+step slice-eco-signoff signoff run signoff/sf_slice_eco.toml -j $jobs $args --out build/signoff/sf_slice_eco
+step top-eco-signoff signoff run signoff/sf_top_eco.toml -j $jobs $args --out build/signoff/sf_top_eco
+eco_march() {
+  passed=0
+  failed=0
+  failures=""
+  step slice-eco-march measured signoff run signoff/sf_slice_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_eco_march
+  step top-eco-march-config python3 scripts/march_config.py build/signoff/sf_slice_eco_march/report.json \
+    --include signoff/sf_top_eco_march.toml --out build/march/sf_top_eco_march.toml
+  step top-eco-march measured signoff run build/march/sf_top_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_top_eco_march
+  echo "$passed $failed$failures" > $out/eco_march.status
+}
+eco_march > $out/eco_march.summary 2>&1 &
+eco_march_job=$!
+
+eco_final="CLAMP_NETLIST=build/eco/sf_top/final/sf_top.v VT_TOP=build/eco/sf_top/final/sf_top.def VT_SLICE=build/eco/sf_slice/final/sf_slice.def UTIL_DEF=build/eco/sf_slice/final/sf_slice.def"
+eco_netlists="FOURSTATE_TOP_NETLIST=build/eco/sf_top/final/sf_top.v FOURSTATE_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v SCAN_TOP_NETLIST=build/eco/sf_top/final/sf_top.v SCAN_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v"
+eco_flat="FLAT=build/eco/flat FLAT_TOP_NETLIST=build/eco/sf_top/final/sf_top.v FLAT_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v FLAT_TOP_SPEF=build/eco/sf_top/6_final.spef FLAT_SLICE_SPEF=build/eco/sf_slice/6_final.spef"
+step eco-clamps make check-clamps $eco_final
+step eco-vt-share make check-vt $eco_final
+step eco-utilization make check-util $eco_final
+# the patched RTL; the clamps are release 1.0's, which the power runs take from rtl/
+eco_rtl="build/eco/src/rtl/sf_pkg.sv $(ls build/eco/src/rtl/*.sv | grep -v '/sf_pkg.sv\|/sf_clamp.sv' | tr '\n' ' ') rtl/sf_clamp.sv tb/models/fakeram_256x64.sv"
+step eco-fourstate-reset make fourstate-rtl FOURSTATE=build/eco/fourstate FOURSTATE_RTL="$eco_rtl"
+step eco-fourstate-power-rtl make fourstate-power-rtl FOURSTATE=build/eco/fourstate FOURSTATE_RTL="$eco_rtl"
+step eco-fourstate-netlist make fourstate-netlist FOURSTATE=build/eco/fourstate $eco_netlists
+step eco-scan-slice make scan-shift-slice SCAN=build/eco/scan $eco_netlists
+step eco-scan-top make scan-shift-top SCAN=build/eco/scan $eco_netlists
+step eco-flat-timing make flat-timing $eco_flat
+step eco-sram-power make sram-power $eco_flat SRAM_NETLIST=build/eco/sf_slice/final/sf_slice.v SRAM_SPEF=build/eco/sf_slice/6_final.spef
+step eco-power-off-bound make power-off-bound BOUND_SOURCE=build/eco/src/ BOUND=build/eco/power_bound
+for bad in eco-diff-bad eco-edit-bad eco-changes-bad; do
+  step $bad must_fail make $bad
+done
+
+wait $eco_march_job
+cat $out/eco_march.summary
+if read -r march_passed march_failed march_failures < $out/eco_march.status; then
+  passed=$((passed + march_passed))
+  failed=$((failed + march_failed))
+  failures="$failures $march_failures"
+else
+  failed=$((failed + 1))
+  failures="$failures eco-march"
+fi
+step eco-march-ir make march-ir MARCH_SLICE=sf_slice_eco_march MARCH_TOP=sf_top_eco_march
+
 echo "signoff steps failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
