@@ -342,7 +342,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
        code = word[RES_CODE_LSB +: 4];
        data = word[RES_DATA_LSB +: 32];
        if (item.expected_code >= 0 && code != item.expected_code)
-@@ -1317,6 +1322,140 @@
+@@ -1317,6 +1322,270 @@
      drain();
      check_registers();
  
@@ -480,10 +480,140 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
 +      drain();
 +    end
 +
++    // Slice 7 takes all 36 entries for LD 3 and the host then answers, so
++    // that every entry is free and last held LD 3. One entry is then held
++    // behind six results at stalled port 0, so its BISnp has not left. A
++    // BIRsp to each entry with LD 3 must be dropped and counted, and must
++    // release nothing.
++    note("BIRsps to every entry of a slice, free or before its BISnp leaves");
++    begin
++      int snoops;
++      for (int set = 0; set < 4; set++)
++        fill_set(7, 360 + set, owners, 12400 + 10 * set, lines);
++      settle();
++      snoops = snoops_total;
++      host_hold = 1'b1;
++      for (int index = 0; index < TRACKER_DEPTH; index++)
++        void'(push(index % 2, memory_word(3, META_S, line_at(7, 360 + index % 4, 12440 + index))));
++      wait_snoops(snoops + TRACKER_DEPTH, 400, "BISnps of every entry of slice 7");
++      release_snoops();
++      host_hold = 1'b0;
++      drain();
++      snoops = snoops_total;
++      res_ready_hold[0] = 1'b1;
++      tick();
++      for (int index = 0; index < 6; index++)
++        void'(push(0, memory_word(3, META_I, line_at(7, 365 + index, 12480 + index))));
++      tick(10);
++      void'(push(1, memory_word(3, META_S, line_at(7, 360, 12490))));
++      tick(30);
++      for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
++        send_stray({3'b000, 3'd7, 6'(entry)}, 3);
++        tick();
++      end
++      tick(10);
++      if (snoops_total != snoops)
++        model.fail($sformatf("slice 7: %0d BISnps left ahead of six results at stalled port 0", snoops_total - snoops));
++      res_ready_hold[0] = 1'b0;
++      wait_snoops(snoops + 1, 60, "BISnp of slice 7 after BIRsps to every entry");
++      drain();
++      check_registers();
++    end
++
++    // Five BISnps of slice 7 wait at a stalled BISnp port, the last in the
++    // slice's skid entry. It follows a result held at stalled port 0 and
++    // counts no later result there. Once the port opens, the other four leave
++    // and the last waits for port 0.
++    note("a BISnp in the slice's skid entry behind a result at a stalled port");
++    begin
++      int snoops;
++      fill_set(7, 370, owners, 12500, lines);
++      settle();
++      snoops = snoops_total;
++      bisnp_ready_percent = 0;
++      for (int index = 0; index < 4; index++)
++        void'(push(1, memory_word(3, META_S, line_at(7, 370, 12510 + index))));
++      settle();
++      tick(20);
++      res_ready_hold[0] = 1'b1;
++      tick();
++      void'(push(0, memory_word(3, META_I, line_at(7, 371, 12520))));
++      tick(10);
++      void'(push(1, memory_word(3, META_S, line_at(7, 370, 12530))));
++      tick(30);
++      bisnp_ready_percent = 100;
++      tick(30);
++      if (snoops_total != snoops + 4)
++        model.fail($sformatf("slice 7: %0d of 5 BISnps left with port 0 stalled, expected 4", snoops_total - snoops));
++      res_ready_hold[0] = 1'b0;
++      wait_snoops(snoops + 5, 60, "BISnp of slice 7 from the skid entry");
++      drain();
++    end
++
++    // Slice 2 allocates all 36 entries in turn while the host holds every
++    // BIRsp. Each BISnp follows one result at stalled port 0, where its own
++    // lookup's result is later, and must wait until the port opens.
++    note("each tracker entry of a slice behind a result at a stalled port");
++    begin
++      fill_set(2, 380, owners, 12600, lines);
++      settle();
++      host_hold = 1'b1;
++      for (int index = 0; index < TRACKER_DEPTH; index++) begin
++        int snoops;
++        snoops = snoops_total;
++        res_ready_hold[0] = 1'b1;
++        tick();
++        void'(push(0, memory_word(3, META_I, line_at(2, 381, 12700 + index))));
++        tick(10);
++        void'(push(0, memory_word(3, META_S, line_at(2, 380, 12750 + index))));
++        tick(30);
++        if (snoops_total != snoops)
++          model.fail($sformatf("slice 2: BISnp %0d of %0d left ahead of a result at stalled port 0",
++                               index + 1, TRACKER_DEPTH));
++        res_ready_hold[0] = 1'b0;
++        wait_snoops(snoops + 1, 40, $sformatf("BISnp %0d of slice 2", index + 1));
++      end
++      release_snoops();
++      host_hold = 1'b0;
++      drain();
++    end
++
++    // Six BISnps of slice 4 wait at a stalled BISnp port, the last still in
++    // the tracker, while results of slice 4 stream through port 1 and each
++    // counts three as later. Port 1 is stalled a step later each time after
++    // the BISnp port opens, so that the last BISnp is loaded as the last of
++    // those results enter the top. All six must leave with port 1 stalled.
++    note("BISnps loaded as later results fill a stalled port");
++    fill_set(4, 390, owners, 12800, lines);
++    settle();
++    for (int step = 0; step < 6; step++) begin
++      int snoops;
++      longint stalled;
++      snoops = snoops_total;
++      bisnp_ready_percent = 0;
++      for (int index = 0; index < 6; index++)
++        void'(push(0, memory_word(3, META_S, line_at(4, 390, 12810 + 10 * step + index))));
++      settle();
++      tick(20);
++      for (int index = 0; index < 40; index++)
++        void'(push(1, memory_word(3, META_I, line_at(4, 391 + index % 8, 13000 + 40 * step + index))));
++      tick(25);
++      bisnp_ready_percent = 100;
++      tick(step);
++      res_ready_hold[1] = 1'b1;
++      stalled = cycle;
++      while (snoops_total < snoops + 6 && cycle - stalled < 40) tick();
++      if (snoops_total < snoops + 6)
++        model.fail($sformatf("slice 4: %0d of 6 BISnps held behind later results at stalled port 1 (step %0d)",
++                             snoops + 6 - snoops_total, step));
++      res_ready_hold[1] = 1'b0;
++      drain();
++    end
++
      // BISnps queued behind a stalled port, from each slice alone and then from two slices
      note("BISnps waiting at the port");
      for (int way = 0; way < WAYS; way++) begin
-@@ -1345,6 +1484,108 @@
+@@ -1345,6 +1614,108 @@
      wait_snoops(snoops_total + 12, 200, "BISnps of slices 2 and 7");
      drain();
  
@@ -592,7 +722,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // evictions in every slice against a port that is mostly not ready
      build_pool(8, 1, 12, 9900);
      bisnp_ready_percent = 25;
-@@ -1979,6 +2220,9 @@
+@@ -1979,6 +2350,9 @@
    task automatic finish_run();
      drain();
      model.check_idle();
