@@ -5,8 +5,9 @@ include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_layout.toml", "sign
 workload = "test=storm"
 
 # The ECO starts from release 1.0's routed slice. It removes the logic it replaces and adds
-# 46 registers, so the netlist, the logic, the clock tree's sinks, the placement of the removed
-# cells and the base layers under the new cells change; the ECO's log checks that no kept cell moved.
+# 82 registers, so the netlist, the logic, the clock tree's sinks, the placement of the removed
+# cells and the base layers under the new cells change; the ECO's change check allows a release
+# cell to move or change size only in the post-route repair, which lists it.
 [frozen]
 start = "build/sf_slice/final/sf_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
