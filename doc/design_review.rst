@@ -349,8 +349,11 @@ was final. Rows U1 to U4 are that review's findings.
        ``in_top`` less the results accepted in the cycle before, which is
        exactly the results held in the top (at most 3 a stream). The plan now
        says so.
-     - test=stray (a BISnp with no earlier results behind streaming later
-       results, which fails with that subtraction left out).
+     - test=stray (a BISnp whose last earlier result is accepted in the
+       cycle before it first shows, with later results streaming through the
+       other port, which fails with that subtraction left out; with no
+       earlier results at all, as the failing case puts it, the lagging count
+       cannot pass the later count and the fault cannot show; run r42).
    * - U2
      - Two entries of one slice offered while the output is full: the newer
        entry, loaded first by its lower index, waits for a result that is

@@ -857,6 +857,12 @@ mirrored rows of four on either side of a horizontal spine that holds the top
 logic. The slice abstract has its pin edge at the bottom, so the upper row is
 placed R0 and the lower row MX, and every pin edge faces the spine.
 
+.. figure:: images/sf_slice_routed.png
+   :width: 40%
+
+   The routed slice of release 1.0 (``make picture-slice-routed``, run r27): the
+   SRAM banks at the far edge, the pins on the spine edge.
+
 ============= ====== ================== ===================
 region        orient x (um)             y (um)
 ============= ====== ================== ===================

@@ -40,3 +40,5 @@ r38,2026-12-21,75dd876,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only P
 r39,2026-12-21,bb35ab4,sf_slice,mutant proofs,,,,,,,,,replay lemma proved by 1-induction with four invariants across the hash and tracker; clear-order proof passes and joins mutant-proofs (7 min 26 s); nine bad inputs fail
 r40,2026-12-21,7f411ce,both,DRC draws,,,,,,,,,further sign-off drc draws on the release layouts (seeds 2 to 8 at the slice and 2 to 5 at the top; seeds 2 and 3 drew r25's windows again): 122 of 228 slice windows and 1203 of 2142 top windows checked; 0 markers
 r41,2026-12-21,83995ec,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 8 of 8 steps in 18 min
+r42,2026-12-21,26ec9f2,both,release 1.1 RTL,,,,,,,,,patched RTL: both protocol models pass with every rule on; eco-bench passes (bisnp_wait_cycles 6) and its three faults fail; fifteen power-offs within the new bound (76545 cycles for a full filter at H=400); mutants slice 30/30 and 18/20 and top 28/30 and 17/20 with release 1.0 survivors left
+r43,2026-12-21,52ca1c3,both,release 1.1 ECO,,,,,,,,0,make eco on release 1.0's routed layouts: slice +2064/-605 cells and 82 registers; top +517/-478; SIGNOFF PASS at sf_slice_eco (29) and sf_top_eco (30); setup +25.2 ps and hold +14.0/+14.4 ps; both netlists equal to the patched RTL; 14 own checks pass; march IR 2.339%
