@@ -88,6 +88,20 @@ stage writes is the one LEF of the slice: the top routes with it, sign-off
 reads it and the hand-off ships it. SRAM timing and power in every view rest on
 the kit's typical-only SRAM view and are estimates.
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on release 1.0's routed databases (BISnp wait
+in release 1.1, in the Specification). ``make handoff-eco`` writes its views as
+a set of their own under ``build/eco/handoff/``, with the same files, names and
+manifest as release 1.0's, and ``ECO_HANDOFF_RUN=NAME`` names the run in the
+manifest. The block's pins, pin order and outline, the slices' places and
+the top's clock tree are those of release 1.0, so the block LEF and the slice
+LEF are unchanged and integration wiring stands; the netlists, Liberty, SPEF
+and GDS change. ``make handoff-check-eco`` reads the set back as below, against
+the ECO top's routed database (27 view comparisons, 3 access routes with no
+violation and 12 GDS comparisons without a failure, run r43).
+
 Readback check
 ~~~~~~~~~~~~~~
 
