@@ -47,3 +47,14 @@ eco-bench-fault-present eco-bench-fault-age eco-bench-fault-first: $(ECO_SRC)/fi
 	$(call run_eco_bench,$(ECO_FAULT_COPY),$(ECO_FAULT_COPY)/stray.log)
 	@grep -h -m 3 '^ERROR' $(ECO_FAULT_COPY)/stray.log || true
 	@grep -q '^BENCH FAIL' $(ECO_FAULT_COPY)/stray.log || (echo "the bench passed or never ran with fault $(ECO_FAULT)"; exit 1)
+
+# Must fail: the release 1.1 bench on release 1.0's RTL, whose arbiter holds a BISnp behind
+# later results of its slice as well
+.PHONY: eco-bench-release
+ECO_RELEASE_COPY = $(ECO_BENCH)/release_rtl
+eco-bench-release: $(ECO_SRC)/files
+	@rm -rf $(ECO_RELEASE_COPY) && mkdir -p $(ECO_RELEASE_COPY)
+	cp -r rtl $(ECO_SRC)/tb $(ECO_RELEASE_COPY)/
+	$(call run_eco_bench,$(ECO_RELEASE_COPY),$(ECO_RELEASE_COPY)/stray.log)
+	@grep -h -m 3 '^ERROR' $(ECO_RELEASE_COPY)/stray.log || true
+	@grep -q '^BENCH FAIL' $(ECO_RELEASE_COPY)/stray.log || (echo "the bench passed or never ran on release 1.0's RTL"; exit 1)
