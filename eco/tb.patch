@@ -342,7 +342,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
        code = word[RES_CODE_LSB +: 4];
        data = word[RES_DATA_LSB +: 32];
        if (item.expected_code >= 0 && code != item.expected_code)
-@@ -1317,6 +1322,270 @@
+@@ -1317,6 +1322,302 @@
      drain();
      check_registers();
  
@@ -550,6 +550,38 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
 +      drain();
 +    end
 +
++    // A BISnp loaded into the slice's output register in the cycle that a
++    // result of the other stream leaves the slice, or the cycle after. That
++    // result is later, and the BISnp counts it when loaded, so it leaves
++    // while that result waits at the stalled result port. The lookup on the
++    // stalled stream is stepped across the load from one cycle after the
++    // eviction's request (in the same cycle the slice may look it up first,
++    // and its result is then earlier), and the streams swap. Mutant 111 of
++    // run r43 missed a result of stream 1 taken in the load cycle.
++    note("BISnps loaded as a later result of the other stream leaves the slice");
++    fill_set(3, 430, owners, 14000, lines);
++    fill_set(3, 431, owners, 14100, lines);
++    settle();
++    for (int step = 2; step < 24; step++) begin
++      int snoops;
++      int stalled;
++      longint pushed;
++      stalled = 1 - step % 2;
++      res_ready_hold[stalled] = 1'b1;
++      tick();
++      snoops = snoops_total;
++      void'(push(1 - stalled, memory_word(3, META_S, line_at(3, 430 + stalled, 14200 + step))));
++      pushed = cycle;
++      tick(step / 2);
++      void'(push(stalled, memory_word(3, META_I, line_at(3, 432 + step % 4, 14300 + step))));
++      while (snoops_total < snoops + 1 && cycle - pushed < 40) tick();
++      if (snoops_total < snoops + 1)
++        model.fail($sformatf("slice 3: BISnp held behind a later result at stalled port %0d (step %0d)",
++                             stalled, step));
++      res_ready_hold[stalled] = 1'b0;
++      drain();
++    end
++
 +    // Slice 2 allocates all 36 entries in turn while the host holds every
 +    // BIRsp. Each BISnp follows one result at stalled port 0, where its own
 +    // lookup's result is later, and must wait until the port opens.
@@ -613,7 +645,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // BISnps queued behind a stalled port, from each slice alone and then from two slices
      note("BISnps waiting at the port");
      for (int way = 0; way < WAYS; way++) begin
-@@ -1345,6 +1614,108 @@
+@@ -1345,6 +1646,108 @@
      wait_snoops(snoops_total + 12, 200, "BISnps of slices 2 and 7");
      drain();
  
@@ -722,7 +754,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // evictions in every slice against a port that is mostly not ready
      build_pool(8, 1, 12, 9900);
      bisnp_ready_percent = 25;
-@@ -1979,6 +2350,9 @@
+@@ -1979,6 +2382,9 @@
    task automatic finish_run();
      drain();
      model.check_idle();
