@@ -1,14 +1,15 @@
 #!/bin/sh
 # mutant_variant.sh FOLDER [FILE EDITS]..: copies of the RTL files named, each
 # edited by mutate.py with its comma-separated argument files, and FOLDER/files.f
-# listing the whole RTL with those copies in place of the originals
+# listing the whole RTL with those copies in place of the originals; RTL_DIR
+# names another copy of the RTL (such as the patched one of release 1.1)
 set -eu
+rtl=${RTL_DIR:-rtl}
 
 folder=$1
 shift
 rm -rf "$folder"
 mkdir -p "$folder"
-root=$(pwd)
 
 edited=""
 while [ $# -gt 0 ]; do
@@ -20,9 +21,9 @@ while [ $# -gt 0 ]; do
   edited="$edited $source"
 done
 
-for source in rtl/sf_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/sf_pkg.sv$'); do
+for source in $rtl/sf_pkg.sv $(ls $rtl/*.sv | grep -v "^$rtl/sf_pkg.sv\$"); do
   case " $edited " in
     *" $source "*) realpath "$folder/$(basename "$source")" ;;
-    *) echo "$root/$source" ;;
+    *) realpath "$source" ;;
   esac
 done > "$folder/files.f"

@@ -311,6 +311,29 @@ mutant-proof-slice93:
 	$(INVARIANT) --ports --keep rtl/sf_out.sv $(MUTANTS)/slice93/slice sf_slice \
 	  $(MUTANTS)/slice93/original/files.f $(MUTANTS)/slice93/mutant/files.f
 
+# Release 1.1: the slice's survivor 93 of run r43's draw is the same edit in the
+# patched output stage, which keeps busy and pending as release 1.0 had them; the
+# proof above, on the patched RTL.
+ECO_PROOF_RTL := $(BUILD)/eco/src/rtl
+.PHONY: mutant-proof-eco-slice93
+mutant-proof-eco-slice93: $(BUILD)/eco/src/files
+	RTL_DIR=$(ECO_PROOF_RTL) $(VARIANT) $(MUTANTS)/eco_slice93/original $(ECO_PROOF_RTL)/sf_slice.sv \
+	  $(EDITS)/slice_idle_without_results.args
+	RTL_DIR=$(ECO_PROOF_RTL) $(VARIANT) $(MUTANTS)/eco_slice93/mutant $(ECO_PROOF_RTL)/sf_slice.sv \
+	  $(EDITS)/slice_idle_without_results.args $(ECO_PROOF_RTL)/sf_out.sv $(EDITS)/slice93_busy_without_pending.args
+	$(INVARIANT) --ports --keep sf_out.sv $(MUTANTS)/eco_slice93/slice sf_slice \
+	  $(MUTANTS)/eco_slice93/original/files.f $(MUTANTS)/eco_slice93/mutant/files.f
+
+# must fail: the same proof with busy blind to the BISnp output register
+.PHONY: mutant-proof-eco-idle-bad
+mutant-proof-eco-idle-bad: $(BUILD)/eco/src/files
+	RTL_DIR=$(ECO_PROOF_RTL) $(VARIANT) $(MUTANTS)/eco_bad_idle/original $(ECO_PROOF_RTL)/sf_slice.sv \
+	  $(EDITS)/slice_idle_without_results.args
+	RTL_DIR=$(ECO_PROOF_RTL) $(VARIANT) $(MUTANTS)/eco_bad_idle/mutant $(ECO_PROOF_RTL)/sf_slice.sv \
+	  $(EDITS)/slice_idle_without_results.args $(ECO_PROOF_RTL)/sf_out.sv tests/cases/out_busy_without_bisnp.args
+	$(INVARIANT) --ports --keep sf_out.sv $(MUTANTS)/eco_bad_idle/slice sf_slice \
+	  $(MUTANTS)/eco_bad_idle/original/files.f $(MUTANTS)/eco_bad_idle/mutant/files.f
+
 # Top survivor 93 clears the steps in another order. No port shows the order,
 # so the clear itself is checked instead: every step (row and SRAM) is written
 # at most once in a clear, and exactly once in a clear that runs to its end.

@@ -148,7 +148,8 @@ step eco-scan-top make scan-shift-top SCAN=build/eco/scan $eco_netlists
 step eco-flat-timing make flat-timing $eco_flat
 step eco-sram-power make sram-power $eco_flat SRAM_NETLIST=build/eco/sf_slice/final/sf_slice.v SRAM_SPEF=build/eco/sf_slice/6_final.spef
 step eco-power-off-bound make power-off-bound BOUND_SOURCE=build/eco/src/ BOUND=build/eco/power_bound
-for bad in eco-diff-bad eco-edit-bad eco-changes-bad; do
+step eco-mutant-proof-slice93 make mutant-proof-eco-slice93
+for bad in eco-diff-bad eco-edit-bad eco-changes-bad mutant-proof-eco-idle-bad; do
   step $bad must_fail make $bad
 done
 
