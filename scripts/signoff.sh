@@ -148,10 +148,11 @@ step eco-scan-top make scan-shift-top SCAN=build/eco/scan $eco_netlists
 step eco-flat-timing make flat-timing $eco_flat
 step eco-sram-power make sram-power $eco_flat SRAM_NETLIST=build/eco/sf_slice/final/sf_slice.v SRAM_SPEF=build/eco/sf_slice/6_final.spef
 step eco-power-off-bound make power-off-bound BOUND_SOURCE=build/eco/src/ BOUND=build/eco/power_bound
-step eco-mutant-proof-slice93 make mutant-proof-eco-slice93
-for bad in eco-diff-bad eco-edit-bad eco-changes-bad mutant-proof-eco-idle-bad; do
+step eco-mutant-proofs make mutant-proofs-eco
+for bad in eco-diff-bad eco-edit-bad eco-changes-bad; do
   step $bad must_fail make $bad
 done
+step eco-mutant-proof-idle-bad must_fail make mutant-proof-idle-bad MUTANT_RTL=build/eco/src/rtl MUTANTS=build/eco/mutants
 
 wait $eco_march_job
 cat $out/eco_march.summary
