@@ -39,27 +39,57 @@ args=${SIGNOFF_ARGS:-}
 
 step build make handoff
 step handoff-check make handoff-check
-step slice-signoff signoff run signoff/sf_slice.toml -j $jobs $args --out build/signoff/sf_slice
-step top-signoff signoff run signoff/sf_top.toml -j $jobs $args --out build/signoff/sf_top
-# power and IR drop in the BIST march and its clear, at both levels, beside the own checks
-# The command judges each level's drop against its share of the storm's budget; in the march the
-# two levels' drops must add up to at most 3%, which make march-ir judges from these runs' reports.
+# The sign-off command's runs call no make, so they go beside the steps that do, and no two
+# makes ever run at once. Release 1.0: the sign-off command at each level, then power and IR
+# drop in the BIST march and its clear at both levels. The command judges each level's drop
+# against its share of the storm's budget; in the march the two levels' drops must add up to
+# at most 3%, which make march-ir judges from these runs' reports.
 measured() {
   "$@"
   test -s "${@: -1}/report.json"
 }
-march() {
+release_signoff() {
   passed=0
   failed=0
   failures=""
+  step slice-signoff signoff run signoff/sf_slice.toml -j $jobs $args --out build/signoff/sf_slice
+  step top-signoff signoff run signoff/sf_top.toml -j $jobs $args --out build/signoff/sf_top
   step slice-march measured signoff run signoff/sf_slice_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_march
   step top-march-config python3 scripts/march_config.py build/signoff/sf_slice_march/report.json \
     --out build/march/sf_top_march.toml
   step top-march measured signoff run build/march/sf_top_march.toml --only power,ir -j 2 --out build/signoff/sf_top_march
-  echo "$passed $failed$failures" > $out/march.status
+  echo "$passed $failed$failures" > $out/release_signoff.status
 }
-march > $out/march.summary 2>&1 &
-march_job=$!
+release_signoff > $out/release_signoff.summary 2>&1 &
+release_signoff_job=$!
+
+# Release 1.1: the ECO on release 1.0's routed databases and its own hand-off set, built and
+# checked first, then the sign-off command at each ECO configuration and in the march, beside
+# the own checks of both releases
+eco_run=${ECO_HANDOFF_RUN:-unnamed}
+step eco-build make handoff-eco ECO_HANDOFF_RUN="$eco_run"
+step eco-handoff-check make handoff-check-eco
+step eco-equiv-slice make eco-equiv-slice
+step eco-equiv-top make eco-equiv-top
+step eco-bench make eco-bench
+step eco-bench-release make eco-bench-release
+for fault in present age first; do
+  step eco-bench-fault-$fault make eco-bench-fault-$fault
+done
+eco_signoff() {
+  passed=0
+  failed=0
+  failures=""
+  step slice-eco-signoff signoff run signoff/sf_slice_eco.toml -j $jobs $args --out build/signoff/sf_slice_eco
+  step top-eco-signoff signoff run signoff/sf_top_eco.toml -j $jobs $args --out build/signoff/sf_top_eco
+  step slice-eco-march measured signoff run signoff/sf_slice_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_eco_march
+  step top-eco-march-config python3 scripts/march_config.py build/signoff/sf_slice_eco_march/report.json \
+    --include signoff/sf_top_eco_march.toml --out build/march/sf_top_eco_march.toml
+  step top-eco-march measured signoff run build/march/sf_top_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_top_eco_march
+  echo "$passed $failed$failures" > $out/eco_signoff.status
+}
+eco_signoff > $out/eco_signoff.summary 2>&1 &
+eco_signoff_job=$!
 
 step clamps make check-clamps CLAMP_NETLIST=build/sf_top/final/sf_top.v
 step vt-share make check-vt VT_TOP=build/sf_top/final/sf_top.def VT_SLICE=build/sf_slice/final/sf_slice.def
@@ -91,47 +121,21 @@ done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
 step sram-power-bad must_fail make sram-power SRAM_NETLIST=tests/cases/sram_power_no_macro.v
 
-wait $march_job
-cat $out/march.summary
-if read -r march_passed march_failed march_failures < $out/march.status; then
-  passed=$((passed + march_passed))
-  failed=$((failed + march_failed))
-  failures="$failures $march_failures"
+wait $release_signoff_job
+cat $out/release_signoff.summary
+if read -r release_passed release_failed release_failures < $out/release_signoff.status; then
+  passed=$((passed + release_passed))
+  failed=$((failed + release_failed))
+  failures="$failures $release_failures"
 else
   failed=$((failed + 1))
-  failures="$failures march"
+  failures="$failures release-signoff"
 fi
 
 step march-ir make march-ir
 step march-ir-bad must_fail make march-ir-bad
 
-# release 1.1: the ECO on release 1.0's routed databases, its own hand-off set, the sign-off
-# command at each ECO configuration, and the project's own checks on the ECO's netlists
-eco_run=${ECO_HANDOFF_RUN:-unnamed}
-step eco-build make handoff-eco ECO_HANDOFF_RUN="$eco_run"
-step eco-handoff-check make handoff-check-eco
-step eco-equiv-slice make eco-equiv-slice
-step eco-equiv-top make eco-equiv-top
-step eco-bench make eco-bench
-step eco-bench-release make eco-bench-release
-for fault in present age first; do
-  step eco-bench-fault-$fault make eco-bench-fault-$fault
-done
-step slice-eco-signoff signoff run signoff/sf_slice_eco.toml -j $jobs $args --out build/signoff/sf_slice_eco
-step top-eco-signoff signoff run signoff/sf_top_eco.toml -j $jobs $args --out build/signoff/sf_top_eco
-eco_march() {
-  passed=0
-  failed=0
-  failures=""
-  step slice-eco-march measured signoff run signoff/sf_slice_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_slice_eco_march
-  step top-eco-march-config python3 scripts/march_config.py build/signoff/sf_slice_eco_march/report.json \
-    --include signoff/sf_top_eco_march.toml --out build/march/sf_top_eco_march.toml
-  step top-eco-march measured signoff run build/march/sf_top_eco_march.toml --only power,ir -j 2 --out build/signoff/sf_top_eco_march
-  echo "$passed $failed$failures" > $out/eco_march.status
-}
-eco_march > $out/eco_march.summary 2>&1 &
-eco_march_job=$!
-
+# release 1.1: the project's own checks on the ECO's netlists
 eco_final="CLAMP_NETLIST=build/eco/sf_top/final/sf_top.v VT_TOP=build/eco/sf_top/final/sf_top.def VT_SLICE=build/eco/sf_slice/final/sf_slice.def UTIL_DEF=build/eco/sf_slice/final/sf_slice.def"
 eco_netlists="FOURSTATE_TOP_NETLIST=build/eco/sf_top/final/sf_top.v FOURSTATE_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v SCAN_TOP_NETLIST=build/eco/sf_top/final/sf_top.v SCAN_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v"
 eco_flat="FLAT=build/eco/flat FLAT_TOP_NETLIST=build/eco/sf_top/final/sf_top.v FLAT_SLICE_NETLIST=build/eco/sf_slice/final/sf_slice.v FLAT_TOP_SPEF=build/eco/sf_top/6_final.spef FLAT_SLICE_SPEF=build/eco/sf_slice/6_final.spef"
@@ -154,15 +158,15 @@ for bad in eco-diff-bad eco-edit-bad eco-changes-bad; do
 done
 step eco-mutant-proof-idle-bad must_fail make mutant-proof-idle-bad MUTANT_RTL=build/eco/src/rtl MUTANTS=build/eco/mutants
 
-wait $eco_march_job
-cat $out/eco_march.summary
-if read -r march_passed march_failed march_failures < $out/eco_march.status; then
-  passed=$((passed + march_passed))
-  failed=$((failed + march_failed))
-  failures="$failures $march_failures"
+wait $eco_signoff_job
+cat $out/eco_signoff.summary
+if read -r eco_passed eco_failed eco_failures < $out/eco_signoff.status; then
+  passed=$((passed + eco_passed))
+  failed=$((failed + eco_failed))
+  failures="$failures $eco_failures"
 else
   failed=$((failed + 1))
-  failures="$failures eco-march"
+  failures="$failures eco-signoff"
 fi
 step eco-march-ir make march-ir MARCH_SLICE=sf_slice_eco_march MARCH_TOP=sf_top_eco_march
 
