@@ -121,19 +121,6 @@ done
 step flat-timing-bad must_fail make flat-timing FLAT_MODES=func FLAT_EXTRA_SDC=tests/cases/flat_cross_budget.sdc
 step sram-power-bad must_fail make sram-power SRAM_NETLIST=tests/cases/sram_power_no_macro.v
 
-wait $release_signoff_job
-cat $out/release_signoff.summary
-if read -r release_passed release_failed release_failures < $out/release_signoff.status; then
-  passed=$((passed + release_passed))
-  failed=$((failed + release_failed))
-  failures="$failures $release_failures"
-else
-  failed=$((failed + 1))
-  failures="$failures release-signoff"
-fi
-
-step march-ir make march-ir
-step march-ir-bad must_fail make march-ir-bad
 
 # release 1.1: the project's own checks on the ECO's netlists
 eco_final="CLAMP_NETLIST=build/eco/sf_top/final/sf_top.v VT_TOP=build/eco/sf_top/final/sf_top.def VT_SLICE=build/eco/sf_slice/final/sf_slice.def UTIL_DEF=build/eco/sf_slice/final/sf_slice.def"
@@ -157,6 +144,20 @@ for bad in eco-diff-bad eco-edit-bad eco-changes-bad; do
   step $bad must_fail make $bad
 done
 step eco-mutant-proof-idle-bad must_fail make mutant-proof-idle-bad MUTANT_RTL=build/eco/src/rtl MUTANTS=build/eco/mutants
+
+wait $release_signoff_job
+cat $out/release_signoff.summary
+if read -r release_passed release_failed release_failures < $out/release_signoff.status; then
+  passed=$((passed + release_passed))
+  failed=$((failed + release_failed))
+  failures="$failures $release_failures"
+else
+  failed=$((failed + 1))
+  failures="$failures release-signoff"
+fi
+
+step march-ir make march-ir
+step march-ir-bad must_fail make march-ir-bad
 
 wait $eco_signoff_job
 cat $out/eco_signoff.summary
