@@ -1,7 +1,7 @@
 Run history
 ===========
 
-The README gives the state of each release. This page keeps how release 1.0 got
+The README gives the state of each release. This page keeps how each release got
 there, run by run; each run has a line in ``runs.csv`` and, where it decided
 something, a record of its own in this folder.
 
@@ -241,3 +241,18 @@ the sign-off command:
   sequence differs between simulators, so a Verilator build of the same
   power-offs runs other lookups and measures other times (10,423 against
   19,478 in one case, both within the bound).
+
+Release 1.1
+-----------
+
+Release 1.1 holds a BISnp at the arbiter for the earlier results of its slice
+alone, as a functional ECO on release 1.0's routed databases. Run r42
+checked the patched RTL (models, bench with the review's cases U1 to U4 and
+their faults, mutants, power-off runs and the bound derived again), run r43
+made the ECO and signed off both ECO configurations without ``--release``,
+and run r45 made the whole ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of commit cf3340c: release 1.0 again, then the ECO, with
+SIGNOFF PASS at ``sf_slice``, ``sf_top``, ``sf_slice_eco`` and
+``sf_top_eco``. Run r46 drew four more DRC samples of the ECO slice. CI runs
+the lock, design and bench checks of both ECO configurations on the patched
+sources (runs r41 and r44).

@@ -16,7 +16,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 
 ## Targets
 
-| target | limit | release 1.0 (run r27) | release 1.1 (runs r42 and r43) |
+| target | limit | release 1.0 (run r27) | release 1.1 (runs r42, r43 and r45) |
 |---|---|---|---|
 | setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +25.2 ps, top +25.2 ps |
 | hold at FF, every mode | slack >= 0 | slice +14.0 ps, top +14.8 ps | slice +14.0 ps, top +14.4 ps |
@@ -46,23 +46,25 @@ that each run built; `runs/history.rst` tells how release 1.0 got there.
 **Release 1.0: signed off.** Commit 2113ed2. From a clean checkout,
 `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at `sf_slice` (29
 checks) and `sf_top` (30 checks, with the levels check), and every own check
-passed (runs r27 and r29). Runs r31 (commit a1c5948) and r36 (commit 7f411ce,
-all 53 steps) repeated it from clean checkouts with byte-identical layouts.
+passed (runs r27 and r29). Runs r31 (commit a1c5948), r36 (commit 7f411ce,
+all 53 steps) and r45 (commit cf3340c, as the first half of release 1.1's
+run) repeated it from clean checkouts with byte-identical layouts.
 Its RTL, constraints and layout scripts are frozen: `make signoff` still
 rebuilds it with the DEF checksums of runs r22 and r23.
 
-**Release 1.1: signed off at both ECO configurations, not yet released.**
-It holds a BISnp at the arbiter for the earlier results of its slice alone
-(Specification, BISnp wait in release 1.1), as a functional ECO on release
-1.0's routed databases: the patches in `eco/`, then `make eco`. On commit
-52ca1c3 the sign-off command said SIGNOFF PASS at `sf_slice_eco` (29 checks)
-and `sf_top_eco` (30 checks, with the levels check and the goal of at most 6
-cycles of BISnp wait), both final netlists were proved equal to the patched
-RTL, and every own check passed on the ECO netlists (run r43). The patched
-RTL passed the models, the bench with the review's cases and faults, the
-mutants check and the power-off runs (run r42). Not yet run: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout, which covers both releases,
-and `make handoff-eco` under a run name.
+**Release 1.1: signed off at every configuration; its release run not yet
+ended.** Commit cf3340c. It holds a BISnp at the arbiter for the earlier
+results of its slice alone (Specification, BISnp wait in release 1.1), as a
+functional ECO on release 1.0's routed databases: the patches in `eco/`, then
+`make eco`. From a clean checkout, `make signoff SIGNOFF_ARGS=--release
+HANDOFF_RUN=r45 ECO_HANDOFF_RUN=r45` gave SIGNOFF PASS at `sf_slice` (29
+checks), `sf_top` (30), `sf_slice_eco` (30) and `sf_top_eco` (31, with the
+levels check and the goal of at most 6 cycles of BISnp wait), and passed
+every own check and bad input of release 1.0 and the ECO's build, hand-off
+readback, equivalence and bench steps (run r45). Its march runs and the own
+checks on the ECO netlists had not ended when this was written; they passed
+in run r43 on the same netlists. The layouts it rebuilt are byte for byte
+those of runs r22, r23 and r43.
 
 ## Closed
 
@@ -76,15 +78,17 @@ and `make handoff-eco` under a run name.
 - Both levels of release 1.0 routed to GDS at the 53% outline with scan,
   clock trees, power grids and the UPF-driven top floorplan, signed off at
   their targets, with hand-off views that are read back.
-- Release 1.1's plan, review rows, models, bench patch and power-off bound
+- Release 1.1: plan, review rows, models, bench patch and power-off bound
   (76,545 cycles for a full filter with a slow host, against 92,929), run
-  r42; its ECO stage and both ECO configurations signed off, with ports,
-  pins, outline and the top's clock tree unchanged, and its hand-off set read
-  back, run r43.
+  r42; the ECO stage and both ECO configurations, with ports, pins, outline
+  and the top's clock tree unchanged, run r43; released from a clean
+  checkout under `--release` with its hand-off set read back, run r45.
+- The proofs of the mutants that the bench can't see run on both releases'
+  RTL (`make mutant-proofs`, `make mutant-proofs-eco`), and the slice's ECO
+  survivor 111 of run r43 has a bench case that fails on it.
 
 ## Open
 
-- Release 1.1 from a clean checkout with `--release` (see Releases).
 - Sizes above the requirements' estimates (33,308 placed cells in a slice,
   23,793 in the top, release 1.0); nothing was padded or cut.
 - SRAM power at every-cycle access is 2.72 mW a macro against the 2.0 mW
@@ -95,9 +99,12 @@ and `make handoff-eco` under a run name.
 - UPF: the supply regions are drawn by the floorplan, and the clamps are
   checked by `make check-clamps`, because the router's reader serves neither.
 - DRC beyond sign-off's own draws covers 122 of 228 slice windows and 1,203
-  of 2,142 top windows of release 1.0 (runs r25 and r40), and none more of
-  release 1.1's layouts.
-- Surviving mutants rest on proofs, some under argued conditions.
+  of 2,142 top windows of release 1.0 (runs r25 and r40), and 102 of 228
+  windows of release 1.1's slice, 42 of the 53 that hold the ECO's cells
+  (run r46); the top's ECO layout has sign-off's own draw alone.
+- Surviving mutants rest on proofs, some under argued conditions, and the
+  mutants check draws differently from run to run, so a draw may leave a
+  mutant that no earlier draw made.
 - With both result streams busy the latency is 11 to 12 cycles (10 unloaded,
   against 12).
 - Release 1.1: setup slack falls to +25.2 ps at both levels, the slice's
@@ -105,9 +112,6 @@ and `make handoff-eco` under a run name.
   sweeping alone without lookups takes 8,255 cycles where release 1.0 took
   6,196, the message model runs with four requests, and the bench leaves the
   sweeper's BISnps unchecked against earlier results (runs r42 and r43).
-
-`runs/history.rst` gives the open items of release 1.0 in detail. No
-sign-off item is pending: there is no `signoff/pending`.
 
 ## Using it
 
@@ -121,9 +125,9 @@ all installed on the machine.
   patched sources, the slice flow through global placement with its checks
   and equivalence, and `signoff run --early` at both levels.
 - `make signoff`: release 1.0 from a clean checkout to GDS and its hand-off
-  views, the sign-off command at each level and every own check, then the
-  release 1.1 ECO with its hand-off set, the sign-off command at both ECO
-  configurations and the own checks on the ECO netlists.
+  views, then the release 1.1 ECO with its hand-off set; the sign-off command
+  at both levels and both ECO configurations runs beside every own check of
+  both releases (about three hours at the default of six cores a run).
   `SIGNOFF_ARGS=--release` applies the release bars; `HANDOFF_RUN=NAME` and
   `ECO_HANDOFF_RUN=NAME` name the runs in the manifests.
 - `make handoff`, `make handoff-eco`: the hand-off views of release 1.0
@@ -138,5 +142,6 @@ all installed on the machine.
 - `make slice-final`, `make top-final`: release 1.0's layouts, each stage
   rerun only when the content of its inputs changes.
 - `make model`, `make power-off-bound`, `make march-ir`, `make drc-windows`,
-  `make mutant-proofs`: the protocol models, the power-off runs, the march IR
-  sum, the DRC windows of sign-off runs and the mutant proofs.
+  `make mutant-proofs`, `make mutant-proofs-eco`: the protocol models, the
+  power-off runs, the march IR sum, the DRC windows of sign-off runs and the
+  mutant proofs on release 1.0's and release 1.1's RTL.
