@@ -112,13 +112,45 @@ time, so its new case was not judged by the sign-off command's check.
 Own checks
 ----------
 
-Every own check and bad input of release 1.0 passed, with the figures of run
-r36. The ECO's build, hand-off readback (27 view comparisons, 3 access
-routes, 12 GDS comparisons, 0 failed), both equivalence steps (rtl and
-layout EQUIVALENT at both levels), ``eco-bench`` (``bisnp_wait_cycles`` 6,
-22,220 cycles), ``eco-bench-release`` and the three faults passed as they
-must. The march runs and the own checks on the ECO netlists had not ended
-when this record was written.
+Every own check and bad input of release 1.0 passed (64 steps), with the
+figures of run r36: clamps 840 of 840, SLVT 0%, utilization 52.3%, the
+four-state runs (RTL, power RTL, and the final netlists: 6,154 cycles, 84
+results, 28 snoops, 0 wrong, 0 unknown, in 2,612 s), scan shift through 36
+chains, flat timing, SRAM power, the fifteen power-offs, the BIST stuck-cell
+run and every mutant proof (620 s). The march runs of release 1.0 gave:
+
+.. code-block:: text
+
+   march_ir: VDD_SF: slice 0.511% + top 1.811% = 2.322% (at most 3.0%) pass
+   march_ir: VSS: slice 0.549% + top 1.204% = 1.754% (at most 3.0%) pass
+   march_ir: VDD: slice 0.000% + top 0.176% = 0.176% (at most 3.0%) pass
+
+As in every earlier run, the top's march run says SIGNOFF FAIL on its own ir
+share (VDD_SF 1.811% against the 1.8% set for the storm), which the step
+takes as measured.
+
+Of release 1.1, the ECO's build, hand-off readback (27 view comparisons, 3
+access routes, 12 GDS comparisons, 0 failed), both equivalence steps (rtl
+and layout EQUIVALENT at both levels), ``eco-bench`` (``bisnp_wait_cycles``
+6, 22,220 cycles), ``eco-bench-release`` and the three faults (each failing
+as it must), clamps (840 of 840), SLVT share (0%), utilization (53.3%) and
+the four-state runs of the patched RTL (0 unknown, 84 results right) passed.
+
+Not run
+-------
+
+This record was written with the four-state run of the ECO netlists under
+way (it started after the release 1.0 march runs, for which the own checks of
+release 1.1 waited in this commit's order; commit e2c9fa3 runs them first),
+and the run ended there with the session, so these steps of ``make signoff``
+did not run in r45: ``eco-fourstate-netlist``, ``eco-scan-slice``, ``eco-scan-top``,
+``eco-flat-timing``, ``eco-sram-power``, ``eco-power-off-bound``,
+``eco-mutant-proofs``, the bad inputs ``eco-diff-bad``, ``eco-edit-bad``,
+``eco-changes-bad`` and ``eco-mutant-proof-idle-bad``, the ECO's march runs
+and ``eco-march-ir``. Each passed in run r43 on the same netlists (the
+mutant proofs on the same patched RTL by hand, as above), but that does not
+make this run whole: release 1.1 is released only when one ``make signoff``
+under ``--release`` passes every step.
 
 Not checked here
 ----------------

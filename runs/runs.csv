@@ -43,4 +43,5 @@ r41,2026-12-21,83995ec,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only P
 r42,2026-12-21,26ec9f2,both,release 1.1 RTL,,,,,,,,,patched RTL: both protocol models pass with every rule on; eco-bench passes (bisnp_wait_cycles 6) and its three faults fail; fifteen power-offs within the new bound (76545 cycles for a full filter at H=400); mutants slice 30/30 and 18/20 and top 28/30 and 17/20 with release 1.0 survivors left
 r43,2026-12-21,52ca1c3,both,release 1.1 ECO,,,,,,,,0,make eco on release 1.0's routed layouts: slice +2064/-605 cells and 82 registers; top +517/-478; SIGNOFF PASS at sf_slice_eco (29) and sf_top_eco (30); setup +25.2 ps and hold +14.0/+14.4 ps; both netlists equal to the patched RTL; 14 own checks pass; march IR 2.339%
 r44,2026-12-21,25e52e7,both,CI,,,,,,,,,bash .ci/run on a fresh clone with only PATH in the environment and no HOME: 11 of 11 steps (with both release 1.1 configurations' lock design and bench checks) in 24 min beside a layout build and mutant proofs
+r45,2026-12-21,cf3340c,both,release 1.1 release run,,,,,,,,0,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS at sf_slice (29) sf_top (30) sf_slice_eco (30) and sf_top_eco (31) with byte-identical layouts; every release 1.0 own check and bad input passed; of the ECO build readback equivalence bench faults clamps vt util and RTL four-state passed; ended with the session before the ECO netlists four-state scan flat sram power-off mutant-proof and march-sum steps
 r46,2026-12-21,24c2044,sf_slice,DRC draws,,,,,,,,0,sign-off drc draws on release 1.1's slice layout (seeds 2 to 5): 102 of 228 windows and 42 of the 53 windows that hold the patch's cells checked; 0 markers

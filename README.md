@@ -52,19 +52,24 @@ run) repeated it from clean checkouts with byte-identical layouts.
 Its RTL, constraints and layout scripts are frozen: `make signoff` still
 rebuilds it with the DEF checksums of runs r22 and r23.
 
-**Release 1.1: signed off at every configuration; its release run not yet
-ended.** Commit cf3340c. It holds a BISnp at the arbiter for the earlier
-results of its slice alone (Specification, BISnp wait in release 1.1), as a
-functional ECO on release 1.0's routed databases: the patches in `eco/`, then
-`make eco`. From a clean checkout, `make signoff SIGNOFF_ARGS=--release
-HANDOFF_RUN=r45 ECO_HANDOFF_RUN=r45` gave SIGNOFF PASS at `sf_slice` (29
-checks), `sf_top` (30), `sf_slice_eco` (30) and `sf_top_eco` (31, with the
-levels check and the goal of at most 6 cycles of BISnp wait), and passed
-every own check and bad input of release 1.0 and the ECO's build, hand-off
-readback, equivalence and bench steps (run r45). Its march runs and the own
-checks on the ECO netlists had not ended when this was written; they passed
-in run r43 on the same netlists. The layouts it rebuilt are byte for byte
-those of runs r22, r23 and r43.
+**Release 1.1: SIGNOFF PASS under `--release` at every configuration; the
+release run did not reach its end.** Commit cf3340c. It holds a BISnp at the
+arbiter for the earlier results of its slice alone (Specification, BISnp
+wait in release 1.1), as a functional ECO on release 1.0's routed databases:
+the patches in `eco/`, then `make eco`. From a clean checkout, `make signoff
+SIGNOFF_ARGS=--release HANDOFF_RUN=r45 ECO_HANDOFF_RUN=r45` gave SIGNOFF PASS
+at `sf_slice` (29 checks), `sf_top` (30), `sf_slice_eco` (30) and
+`sf_top_eco` (31, with the levels check and the goal of at most 6 cycles of
+BISnp wait), with layouts byte for byte those of runs r22, r23 and r43. Every
+own check and bad input of release 1.0 passed, and of release 1.1 the build,
+hand-off readback, equivalence, bench and its faults, clamps, SLVT share,
+utilization and the four-state runs of the patched RTL (run r45). The run
+ended with the session while the four-state run of the ECO netlists was
+under way; that step, the scan, flat timing, SRAM power,
+power-off and mutant-proof steps on the ECO, the ECO's bad inputs and its
+march sum did not run in r45 (they passed in run r43 on the same netlists,
+and the mutant proofs on the same patched RTL by hand before r45), so release
+1.1 is not yet released.
 
 ## Closed
 
@@ -81,14 +86,19 @@ those of runs r22, r23 and r43.
 - Release 1.1: plan, review rows, models, bench patch and power-off bound
   (76,545 cycles for a full filter with a slow host, against 92,929), run
   r42; the ECO stage and both ECO configurations, with ports, pins, outline
-  and the top's clock tree unchanged, run r43; released from a clean
-  checkout under `--release` with its hand-off set read back, run r45.
+  and the top's clock tree unchanged, run r43; SIGNOFF PASS under
+  `--release` at all four configurations from a clean checkout, with its
+  hand-off set read back, run r45.
 - The proofs of the mutants that the bench can't see run on both releases'
   RTL (`make mutant-proofs`, `make mutant-proofs-eco`), and the slice's ECO
   survivor 111 of run r43 has a bench case that fails on it.
 
 ## Open
 
+- Release 1.1's run r45 did not reach its last own checks (see Releases):
+  `make signoff SIGNOFF_ARGS=--release` is to be run whole again. Since
+  commit e2c9fa3 the ECO's own checks no longer wait for release 1.0's
+  sign-off chain; the run takes about three hours at six cores a sign-off run.
 - Sizes above the requirements' estimates (33,308 placed cells in a slice,
   23,793 in the top, release 1.0); nothing was padded or cut.
 - SRAM power at every-cycle access is 2.72 mW a macro against the 2.0 mW
