@@ -9,7 +9,7 @@ r07,2026-12-20,199aec0,sf_slice,synthesis,29162,,,,,,,,TRACKER_DEPTH 36; 6359 re
 r08,2026-12-20,199aec0,sf_slice,route,31344,4762,49.7,86.0,0,12.1,0,,placement figures for instances and area; route figures from the flow's own report at SS (setup) and FF (hold)
 r09,2026-12-20,199aec0,sf_top,placement,20542,2753,79.6,0.0,0,,,,16721 cells at synthesis with 3810 registers
 r10,2026-12-20,199aec0,sf_slice,signoff,33915,5058,51.5,99.2,0,13.4,0,0,full sign-off: 25 passed; gatesim and mutants failed; IR drop 0.509%
-r11,2026-12-20,0b1dad7,sf_top,mutants,,,,,,,,,sign-off --only bench,mutants after the better tests: 27 of 30 and 18 of 20 caught
+r11,2026-12-20,0b1dad7,sf_top,mutants,,,,,,,,,"sign-off --only bench,mutants after the better tests: 27 of 30 and 18 of 20 caught"
 r12,2026-12-20,df2eafa,sf_slice,gatesim,,,,,,,,,signoff --only gatesim after the reset fix: 20 of 20 runs pass on the synthesized and final netlists from random and all-ones starts
 r13,2026-12-20,63c5036,both,mutants,,,,,,,,,better tests for the slice draw: slice 28 of 30 and 18 of 20; top 27 of 30 and 18 of 20
 r14,2026-12-20,b7c8c1e,sf_top,route+signoff,23783,,,65.6,0,14.7,0,0,full sign-off: slack fails in shift (clk_pm chain ports) and crossings (reset bypass); IR VDD 0.26% VDD_SF 1.55%; DRC unfinished
