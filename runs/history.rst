@@ -250,9 +250,14 @@ alone, as a functional ECO on release 1.0's routed databases. Run r42
 checked the patched RTL (models, bench with the review's cases U1 to U4 and
 their faults, mutants, power-off runs and the bound derived again), run r43
 made the ECO and signed off both ECO configurations without ``--release``,
-and run r45 made the whole ``make signoff SIGNOFF_ARGS=--release`` from a
+and run r45 started the whole ``make signoff SIGNOFF_ARGS=--release`` from a
 clean checkout of commit cf3340c: release 1.0 again, then the ECO, with
 SIGNOFF PASS at ``sf_slice``, ``sf_top``, ``sf_slice_eco`` and
-``sf_top_eco``. Run r46 drew four more DRC samples of the ECO slice. CI runs
+``sf_top_eco``, but it ended with the session before the ECO netlists' own
+checks. After commit e2c9fa3 let those checks run beside the top's sign-off
+runs, run r47 made the same ``make signoff`` from a clean checkout of commit
+4c249c9 to its end: 93 of 93 steps in 203 minutes, the same four verdicts
+and figures and byte-identical layouts, and every own check on both
+releases' final netlists. Release 1.1 is that run. Run r46 drew four more DRC samples of the ECO slice. CI runs
 the lock, design and bench checks of both ECO configurations on the patched
 sources (runs r41 and r44).

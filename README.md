@@ -16,7 +16,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 
 ## Targets
 
-| target | limit | release 1.0 (run r27) | release 1.1 (runs r42, r43 and r45) |
+| target | limit | release 1.0 (run r27) | release 1.1 (runs r42, r43 and r47) |
 |---|---|---|---|
 | setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +25.2 ps, top +25.2 ps |
 | hold at FF, every mode | slack >= 0 | slice +14.0 ps, top +14.8 ps | slice +14.0 ps, top +14.4 ps |
@@ -39,7 +39,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | top size | about 15,000 instances (estimate) | 16,510 cells at synthesis | 16,658 cells at synthesis, 517 cells added and 478 removed by the ECO |
 
 Figures come from the runs named, listed in `runs/runs.csv` with the commit
-that each run built; `runs/history.rst` tells how release 1.0 got there.
+that each run built; `runs/history.rst` tells how both releases got there.
 
 ## Releases
 
@@ -47,29 +47,25 @@ that each run built; `runs/history.rst` tells how release 1.0 got there.
 `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at `sf_slice` (29
 checks) and `sf_top` (30 checks, with the levels check), and every own check
 passed (runs r27 and r29). Runs r31 (commit a1c5948), r36 (commit 7f411ce,
-all 53 steps) and r45 (commit cf3340c, as the first half of release 1.1's
-run) repeated it from clean checkouts with byte-identical layouts.
+all 53 steps), r45 (commit cf3340c) and r47 (commit 4c249c9, as the first
+half of release 1.1's run) repeated it from clean checkouts with
+byte-identical layouts.
 Its RTL, constraints and layout scripts are frozen: `make signoff` still
 rebuilds it with the DEF checksums of runs r22 and r23.
 
-**Release 1.1: SIGNOFF PASS under `--release` at every configuration; the
-release run did not reach its end.** Commit cf3340c. It holds a BISnp at the
-arbiter for the earlier results of its slice alone (Specification, BISnp
+**Release 1.1: signed off.** Commit 4c249c9, run r47. It holds a BISnp at
+the arbiter for the earlier results of its slice alone (Specification, BISnp
 wait in release 1.1), as a functional ECO on release 1.0's routed databases:
 the patches in `eco/`, then `make eco`. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release HANDOFF_RUN=r45 ECO_HANDOFF_RUN=r45` gave SIGNOFF PASS
-at `sf_slice` (29 checks), `sf_top` (30), `sf_slice_eco` (30) and
-`sf_top_eco` (31, with the levels check and the goal of at most 6 cycles of
-BISnp wait), with layouts byte for byte those of runs r22, r23 and r43. Every
-own check and bad input of release 1.0 passed, and of release 1.1 the build,
-hand-off readback, equivalence, bench and its faults, clamps, SLVT share,
-utilization and the four-state runs of the patched RTL (run r45). The run
-ended with the session while the four-state run of the ECO netlists was
-under way; that step, the scan, flat timing, SRAM power,
-power-off and mutant-proof steps on the ECO, the ECO's bad inputs and its
-march sum did not run in r45 (they passed in run r43 on the same netlists,
-and the mutant proofs on the same patched RTL by hand before r45), so release
-1.1 is not yet released.
+SIGNOFF_ARGS=--release HANDOFF_RUN=r47 ECO_HANDOFF_RUN=r47` passed all 93
+steps in 203 minutes: SIGNOFF PASS at `sf_slice` (29 checks), `sf_top` (30),
+`sf_slice_eco` (30) and `sf_top_eco` (31, with the levels check and the goal
+of at most 6 cycles of BISnp wait), with layouts byte for byte those of runs
+r22, r23 and r43, and every own check of both releases on their final
+netlists, with each bad input failing as it must. Its hand-off set
+(`make handoff-eco`) names commit 4c249c9 and run r47. Run r45 (commit
+cf3340c) had reached the same sign-off verdicts but ended before the ECO
+netlists' own checks.
 
 ## Closed
 
@@ -86,19 +82,16 @@ and the mutant proofs on the same patched RTL by hand before r45), so release
 - Release 1.1: plan, review rows, models, bench patch and power-off bound
   (76,545 cycles for a full filter with a slow host, against 92,929), run
   r42; the ECO stage and both ECO configurations, with ports, pins, outline
-  and the top's clock tree unchanged, run r43; SIGNOFF PASS under
-  `--release` at all four configurations from a clean checkout, with its
-  hand-off set read back, run r45.
+  and the top's clock tree unchanged, run r43; one whole `make signoff`
+  under `--release` from a clean checkout, SIGNOFF PASS at all four
+  configurations and every own check on both releases' final netlists, with
+  both hand-off sets read back, run r47.
 - The proofs of the mutants that the bench can't see run on both releases'
   RTL (`make mutant-proofs`, `make mutant-proofs-eco`), and the slice's ECO
   survivor 111 of run r43 has a bench case that fails on it.
 
 ## Open
 
-- Release 1.1's run r45 did not reach its last own checks (see Releases):
-  `make signoff SIGNOFF_ARGS=--release` is to be run whole again. Since
-  commit e2c9fa3 the ECO's own checks no longer wait for release 1.0's
-  sign-off chain; the run takes about three hours at six cores a sign-off run.
 - Sizes above the requirements' estimates (33,308 placed cells in a slice,
   23,793 in the top, release 1.0); nothing was padded or cut.
 - SRAM power at every-cycle access is 2.72 mW a macro against the 2.0 mW
@@ -137,7 +130,8 @@ all installed on the machine.
 - `make signoff`: release 1.0 from a clean checkout to GDS and its hand-off
   views, then the release 1.1 ECO with its hand-off set; the sign-off command
   at both levels and both ECO configurations runs beside every own check of
-  both releases (about three hours at the default of six cores a run).
+  both releases (about three and a half hours at the default of six cores a
+  run, run r47).
   `SIGNOFF_ARGS=--release` applies the release bars; `HANDOFF_RUN=NAME` and
   `ECO_HANDOFF_RUN=NAME` name the runs in the manifests.
 - `make handoff`, `make handoff-eco`: the hand-off views of release 1.0
