@@ -258,6 +258,7 @@ checks. After commit e2c9fa3 let those checks run beside the top's sign-off
 runs, run r47 made the same ``make signoff`` from a clean checkout of commit
 4c249c9 to its end: 93 of 93 steps in 203 minutes, the same four verdicts
 and figures and byte-identical layouts, and every own check on both
-releases' final netlists. Release 1.1 is that run. Run r46 drew four more DRC samples of the ECO slice. CI runs
+releases' final netlists. Release 1.1 is that run. Run r46 drew four more DRC samples of the ECO slice, and run r49 two of the
+ECO top, 0 markers in each. CI runs
 the lock, design and bench checks of both ECO configurations on the patched
 sources (runs r41 and r44).

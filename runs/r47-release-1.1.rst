@@ -133,6 +133,7 @@ Not checked here
 
 The sweeper's BISnps are not checked against earlier results by the bench,
 and the stray case's 40-cycle limit is its own choice. No DRC draw at
-``sf_top_eco`` was made beyond sign-off's own (run r46 covers the slice).
+``sf_top_eco`` was made in this run beyond sign-off's own (run r46 covers
+the slice; run r49, after this one, made two more at the top).
 The run printed no ``march_ir`` lines in its summary (the step's filter does
 not pass them); they were read from the steps' logs.

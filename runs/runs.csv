@@ -47,3 +47,4 @@ r45,2026-12-21,cf3340c,both,release 1.1 release run,,,,,,,,0,make signoff SIGNOF
 r46,2026-12-21,24c2044,sf_slice,DRC draws,,,,,,,,0,sign-off drc draws on release 1.1's slice layout (seeds 2 to 5): 102 of 228 windows and 42 of the 53 windows that hold the patch's cells checked; 0 markers
 r47,2026-12-21,4c249c9,both,release 1.1 release run,,,,,,,,0,"make signoff SIGNOFF_ARGS=--release HANDOFF_RUN=r47 ECO_HANDOFF_RUN=r47 from a clean checkout: 93 of 93 steps in 203 min; SIGNOFF PASS at sf_slice (29) sf_top (30) sf_slice_eco (30) and sf_top_eco (31) with the DEFs of r22 r23 and r43; every own check and bad input of both releases passed; ECO march VDD_SF 0.511% + 1.828% = 2.339%"
 r48,2026-12-21,c3bbc80,both,CI,,,,,,,,,"bash .ci/run on a fresh clone with only PATH in the environment and an empty HOME: 11 of 11 steps in 21.5 min, its first ten minutes beside the last march run of r47"
+r49,2026-12-21,4c249c9,sf_top_eco,DRC draws,,,,,,,,0,"sign-off drc draws on release 1.1's top layout of r47 (seeds 2 and 3 at 14 cores): with sign-off's own draw 872 of 2142 windows checked; 0 markers"

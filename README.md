@@ -104,7 +104,7 @@ netlists' own checks.
 - DRC beyond sign-off's own draws covers 122 of 228 slice windows and 1,203
   of 2,142 top windows of release 1.0 (runs r25 and r40), and 102 of 228
   windows of release 1.1's slice, 42 of the 53 that hold the ECO's cells
-  (run r46); the top's ECO layout has sign-off's own draw alone.
+  (run r46), and 872 of 2,142 windows of release 1.1's top (run r49).
 - Surviving mutants rest on proofs, some under argued conditions, and the
   mutants check draws differently from run to run, so a draw may leave a
   mutant that no earlier draw made.
