@@ -154,7 +154,9 @@ the entry found and the requested state:
 case                              result               entry
 ================================= ==================== ============================
 hit, same LD, state S or A asked  GRANT, state asked   state set, recently used
-hit, same LD, I asked             GRANT, state I       invalidated, LD count -1
+hit, same LD, I asked             GRANT, state I       invalidated with its
+                                                       recently-used bit, LD count
+                                                       -1
 hit, other LD                     ERR_OWNER            unchanged
 miss, I asked                     GRANT, state I       none
 miss, S or A asked, allocation on GRANT, state asked   allocated, LD count +1
@@ -167,8 +169,8 @@ The way taken is the first invalid way, else the first way that is not
 recently used. When every way is recently used, the recently-used bits of the
 other ways are cleared. An LD whose count has reached its quota takes the first
 of its own ways in the set instead, if it has one; otherwise the normal victim
-is taken and its count passes the quota. A valid victim takes a tracker entry,
-and a BISnp is sent to its owning LD. The new line takes the victim's way at
+is taken and its count passes the quota. A valid victim leaves its LD's count
+at once, takes a tracker entry, and a BISnp is sent to its owning LD. The new line takes the victim's way at
 once. When the tracker is full, the lookup waits for a BIRsp.
 
 Configuration registers
@@ -185,8 +187,9 @@ address     name            type reset      description
                                             bit 1 done, bit 2 passed, bit 3 refused
 0x12        BIST_FAIL_LO    r    0          failing SRAMs of slices 0 to 3, 8 bits a slice
 0x13        BIST_FAIL_HI    r    0          failing SRAMs of slices 4 to 7
-0x14        STATUS          r               bit 0 slices on and cleared, bit 1 power-off
-                                            sweep running, bits 7:4 sequencer state
+0x14        STATUS          r               bit 0 slices on and cleared (state 5), bit 1
+                                            power-off sweep running (state 6), bits 7:4
+                                            sequencer state
 0x15        STRAY_COUNT     r    0          dropped BIRsps, 16 bits, saturating
 0x16        ERROR_COUNT     r    0          ERR_ADDR and ERR_OWNER results, 16 bits, saturating
 0x20-0x2F   OCCUPANCY[ld]   r    0          lines held by the LD, summed over the slices
@@ -195,8 +198,10 @@ address     name            type reset      description
 The BIST register reads running (1) from an accepted start until the clear
 that follows the march has finished, then done with passed if no SRAM failed
 (0x6) or done alone (0x2). A start refused at the second check reads done and
-refused (0xA). The value stays until the next start. Writing 0 is acknowledged
-and does nothing.
+refused (0xA). The value stays until the next start. A write of 0 does nothing.
+It gets ``CFG_ACK`` while the slices are steadily on and cleared and ``CFG_ERR``
+otherwise. A start also gets ``CFG_ERR`` while any LD is enabled or any
+occupancy is not zero.
 
 The sequencer state in STATUS bits 7:4 is one of:
 
@@ -214,16 +219,18 @@ value state                        value state
 
 A write to a read-only or unused address, a read of an unused address, and a
 write to LD_ENABLE or BIST while the slices are not steadily on and cleared get
-``CFG_ERR``. A BIST write is also refused while any LD is enabled or any
-occupancy is not zero. A configuration write takes effect for every request
-behind it on the same stream.
+``CFG_ERR``. A configuration write takes effect for every request behind it
+on the same stream. The write waits until every earlier request of its stream
+has left the slices, and the requests behind it wait in the top meanwhile.
 
 Latency
 -------
 
 A request on an unloaded filter gets its result on the output port 10 cycles
 after it is presented: presented in cycle 0, the result is valid in cycle 10.
-Configuration results and untracked answers come from the top and are faster.
+Configuration results other than OCCUPANCY reads, ERR_ADDR results and
+untracked answers come from the top and are faster. An OCCUPANCY read takes 15
+cycles.
 
 Where requests meet
 -------------------
@@ -232,7 +239,9 @@ Where requests meet
 case                                           outcome
 ============================================== ===========================================
 two requests on one stream                     results for one line leave in request order;
-                                               results for different lines may leave in any order
+                                               results for different lines may leave in any
+                                               order; an ERR_ADDR result has no line and may
+                                               leave ahead of earlier results
 requests to one line on both streams           order between the streams is free, even for one
                                                line; in the same cycle, stream 0 is looked up first
 request to a line with a BISnp outstanding     held in the slice's replay queue until the BIRsp
@@ -244,8 +253,13 @@ again                                          replay ahead of it has passed the
                                                for its line is held again, keeping its place
 BISnp for a victim and an earlier result       the BISnp leaves only after every earlier result
 granting that line                             of the slice has been accepted at its mc_res port
-configuration write and later requests,        the write takes effect first
-same stream
+a stalled result port and the other stream     one slice's results leave through one queue, so
+                                               a result waiting for a stalled port holds that
+                                               slice's later results on the other stream
+configuration write and later requests,        the write takes effect first; the write waits
+same stream                                    until every earlier request of its stream has
+                                               left the slices, and the requests behind it
+                                               wait in the top meanwhile
 configuration and the other stream             free
 BIRsp and a request in the same cycle          the BIRsp is taken; BIRsps are never refused
                                                while clk_core logic is out of reset
@@ -268,6 +282,8 @@ controller. The protocol models assume it, and the testbench keeps to it.
 * A result accepted at an ``mc_res`` port reaches the host before any BISnp
   that leaves ``s2m_bisnp`` later.
 * Every BISnp is answered by exactly one BIRsp with the same BITag and LD-ID.
+* A BIRsp for a BISnp sent before a clk_core reset arrives within 1,024 cycles
+  of the end of that reset.
 
 A BISnp counts as outstanding from the cycle its tracker entry is allocated
 until its BIRsp is taken, including the cycles in which it waits behind

@@ -222,9 +222,9 @@ therefore always finds a slot, and replays always reach the input register.
 
 A BIRsp is never refused while clk_core logic is out of reset. The cases in
 which it is dropped and counted are listed in the Interface chapter. After a
-clk_core reset no tracker entry is allocated for 1,024 cycles, which is longer
-than the host round trip, so a late BIRsp from before the reset finds its entry
-free and is dropped.
+clk_core reset no tracker entry is allocated for 1,024 cycles, and a BIRsp for
+a BISnp sent before the reset arrives within that time (Interface, Host
+obligations), so a late BIRsp finds its entry free and is dropped.
 
 A victim's BISnp leaves the top only after every earlier result of its slice
 has been accepted at a result port. Otherwise a BISnp could pass a waiting
@@ -341,10 +341,11 @@ next cycle.
      - Starts only with every tracker empty, and answers come from the top,
        so no entry counts.
    * - one result port stalled
-     - The slice's results on the other stream keep entering the top and are
-       counted as later up to 3. No more than 3 of them are in the top, so
-       none holds the BISnp, which waits for the stalled stream's earlier
-       results alone.
+     - A slice's results leave through one queue, so a result waiting for
+       the stalled port holds that slice's later results on the other stream
+       behind it. Those that entered the top before it are counted as later
+       up to 3 and do not hold the BISnp, which waits for its earlier results
+       alone.
    * - BISnp port stalled
      - Entries keep counting, held at 3. Results never wait for a BISnp
        while tracker entries are free.
@@ -1035,8 +1036,9 @@ Latency
 ~~~~~~~
 
 The pipeline has registers at edges 1 to 10, so an unloaded lookup gives its
-result in cycle 10, two cycles under the limit of 12. Configuration results and
-untracked answers are answered by the top and are faster.
+result in cycle 10, two cycles under the limit of 12. Configuration results
+other than OCCUPANCY reads, ERR_ADDR results and untracked answers come from the
+top and are faster. An OCCUPANCY read takes 15 cycles.
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -1054,7 +1056,9 @@ depth           rate per 1,000   longest entry life that meets 80
 =============== ================ ==================================
 
 The target is 80 evictions per 1,000 cycles per slice. 36 entries give 88 and
-tolerate an entry life 40 cycles longer than planned. The depth stays within
+tolerate an entry life 40 cycles longer than planned. The storm measures 85,
+with each stream taking the slices in turn. With random slices a full request
+queue stalls its stream, and a slice makes about 72 to 78. The depth stays within
 the accepted 16 to 48.
 
 Static IR drop

@@ -26,7 +26,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | VDD 0.20%, VDD_SF 1.56%, VSS 1.04% |
 | static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% |
 | lookup latency, unloaded | at most 12 cycles | 10 cycles | 10 cycles |
-| evictions per slice per 1,000 cycles | at least 80 | 85 | 85 |
+| evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 85 |
 | BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | 6 cycles (`test=stray`) |
 | power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,696 cycles (bound 76,545) |
 | slice outputs through clamps (`make check-clamps`) | every output | 840 of 840 | 840 of 840 |
@@ -108,8 +108,8 @@ netlists' own checks.
 - Surviving mutants rest on proofs, some under argued conditions, and the
   mutants check draws differently from run to run, so a draw may leave a
   mutant that no earlier draw made.
-- With both result streams busy the latency is 11 to 12 cycles (10 unloaded,
-  against 12).
+- With both result streams busy every cycle the latency is 11 to 16 cycles,
+  mostly 13 (10 unloaded, against 12).
 - Release 1.1: setup slack falls to +25.2 ps at both levels, the slice's
   wire length grows by 26%, two slice scan chains now invert, one full slice
   sweeping alone without lookups takes 8,255 cycles where release 1.0 took
