@@ -1,7 +1,7 @@
 # release 1.1 bench: test=stray on the patched sources, and on copies with one fault each
 # kit cell models are read from the platform at run time, never copied
 
-.PHONY: eco-bench eco-bench-fault-present eco-bench-fault-age eco-bench-fault-first
+.PHONY: eco-bench eco-bench-fault-present eco-bench-fault-age eco-bench-fault-first eco-bench-fault-own
 
 SIM ?= poppy
 ECO_SRC ?= $(BUILD)/eco/src
@@ -36,9 +36,11 @@ eco-bench-fault-age: ECO_FAULT := age
 eco-bench-fault-age: ECO_FAULT_MODULE := sf_tracker
 eco-bench-fault-first: ECO_FAULT := first
 eco-bench-fault-first: ECO_FAULT_MODULE := sf_bisnp_arb
+eco-bench-fault-own: ECO_FAULT := own
+eco-bench-fault-own: ECO_FAULT_MODULE := sf_out
 ECO_FAULT_COPY = $(ECO_BENCH)/fault_$(ECO_FAULT)
 
-eco-bench-fault-present eco-bench-fault-age eco-bench-fault-first: $(ECO_SRC)/files
+eco-bench-fault-present eco-bench-fault-age eco-bench-fault-first eco-bench-fault-own: $(ECO_SRC)/files
 	@rm -rf $(ECO_FAULT_COPY) && mkdir -p $(ECO_FAULT_COPY)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_FAULT_COPY)/
 	sed -f tests/cases/eco_fault_$(ECO_FAULT).sed $(ECO_SRC)/rtl/$(ECO_FAULT_MODULE).sv > $(ECO_FAULT_COPY)/rtl/$(ECO_FAULT_MODULE).sv
