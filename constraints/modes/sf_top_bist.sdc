@@ -4,8 +4,4 @@ set signoff_mode bist
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The march runs inside the slices, which are powered and clocked as in functional mode.
-set_case_analysis 1 [get_pins u_clamp*.u_open/A]
-set_case_analysis 1 [get_pins u_clock_gate*.u_icg/ENA]
-
 source [file join [file dirname [info script]] .. sf_top.sdc]
