@@ -238,7 +238,8 @@ is left.
        the slice boundary untimed while sign-off times them.
      - moderate
      - The flow's SDC leaves ``test_mode``, ``scan_en`` and the gate enables
-       free. Sign-off's modes set them.
+       free. Sign-off's modes set ``test_mode`` and ``scan_en``, and only
+       slices_off holds the gate enables.
      - ``signoff run --early`` at both levels in CI (run r20), sign-off's
        constrained check with no unconstrained endpoint in any mode (runs r22
        and r23), and flat timing through the slice pins (run r19, on the
@@ -326,7 +327,8 @@ Release 1.1
 
 The change that holds a BISnp for its earlier results alone (Specification,
 BISnp wait in release 1.1) was reviewed in the same way before its RTL patch
-was final. Rows U1 to U4 are that review's findings.
+was final. Rows U1 to U4 are that review's findings. Rows U5 to U7 were found
+after release 1.1 was first signed off.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +388,36 @@ was final. Rows U1 to U4 are that review's findings.
      - The bound still holds. The power-off figures were measured again on
        the ECO's RTL.
      - ``make power-off-bound`` on the patched RTL (run r42).
+   * - U5
+     - An entry took the slice's pending results in its allocating cycle,
+       which included the result written in that cycle: the allocating
+       lookup's own, or beside a sweeper's allocation another lookup's. The
+       BISnp then waited for its own lookup's result as an earlier one, for as
+       long as that result's port was stalled.
+     - serious
+     - The entry takes the results already queued, less the one whose take
+       is counted in that cycle.
+     - test=stray (a BISnp behind an earlier hit of another LD on the other
+       stream, whose own result is held at its port; the case fails on the
+       unmended RTL), and ``make eco-bench-fault-own``, which restores the
+       old count and must fail (run r50).
+   * - U6
+     - The BISnp wait goal of at most 6 cycles was measured only with every
+       earlier result already in the top when the victim is chosen. With
+       earlier results still in the slice's queue, the BISnp's own steps after
+       the entry's count reaches zero outlast the last result's way to its
+       port.
+     - moderate
+     - None in this release: the wait is measured where it is longest and
+       listed as a miss.
+     - test=stray (earlier results in the slice on either stream, the own
+       result on either stream, stalled or open, on two slices): up to 8
+       cycles (run r50).
+   * - U7
+     - The functional and BIST modes held the clamp enables and the slice
+       clock-gate enables by case analysis, although both switch in every
+       power sequence, so sign-off never timed them.
+     - moderate
+     - Func and bist hold only ``test_mode`` and ``scan_en``.
+     - Sign-off's timing at ``sf_top`` and ``sf_top_eco`` and flat timing
+       (run r50).

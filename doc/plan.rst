@@ -270,9 +270,13 @@ the later results. Three other schemes were set aside:
   waiting BISnps a result follows, because several entries can pass their
   earlier results before the first of them reaches the port.
 
-Each tracker entry keeps counting in ``entry_ahead`` after its earlier results
-have gone. While a new flag ``entry_gone`` is clear, the four bits count the
-earlier results down as before. Once they reach zero, every result that the top
+At allocation an entry's ``entry_ahead`` takes the results already in the
+slice's result queue, less the one whose take is counted in that cycle. A
+result written in the allocating cycle is later: it is the allocating lookup's
+own, or beside a sweeper's allocation another lookup's. Each tracker entry
+keeps counting in ``entry_ahead`` after its earlier results have gone. While a
+new flag ``entry_gone`` is clear, the four bits count the earlier results down
+as before. Once they reach zero, every result that the top
 takes from the slice is a later one, and the same bits count it: bits 1:0 for
 stream 0 and bits 3:2 for stream 1, each held at 3 once it gets there. The
 flag is set with the first later result, and is cleared when the entry is
@@ -357,7 +361,19 @@ fast host: a full slice then needs at least 8,192 cycles for its 4,096 BISnps.
 In the power-off bound, the BISnp's wait at the arbiter now starts no sooner
 than 5 cycles after its last earlier result entered the top (one cycle for the
 slice to count it, one for the age, one for the registered choice, one for the
-load and one in the output register), and its first cycle is never a take. The ECO adds 36
+load and one in the output register), and its first cycle is never a take.
+
+The README's goal for release 1.1 is that a BISnp leaves at most 6 cycles after
+its last earlier result is accepted. It is met while every earlier result is
+already in the top when the victim is chosen (5 cycles in test=stray). When
+earlier results are still in the slice's queue then, the last of them reaches
+its port sooner than the BISnp that follows it. From the cycle the entry's
+earlier count reaches zero, the BISnp takes the age, the choice, the load, the
+output register, its first cycle, the arbiter's registered grant and the port
+register. Test=stray measures up to 8 cycles (four earlier results on each
+stream), which is a miss listed in ``signoff/pending``.
+
+The ECO adds 36
 flags to the tracker and ten registers to ``sf_out`` (two counts of four bits,
 ``bisnp_first`` and the stream of the result last taken), the oldest-first
 choice with its 36 registers to the tracker's BISnp pick, and changes the
@@ -484,7 +500,7 @@ the flops directly.
      - case analysis in sign-off
      - clocks
    * - func
-     - test_mode 0, scan_en 0, clamps open, slice clocks on
+     - test_mode 0, scan_en 0
      - clk_core 1.111 ns, clk_pm 10 ns
    * - slices_off
      - as func, clamps closed, slice clock gates off (top only)
@@ -493,13 +509,16 @@ the flops directly.
      - test_mode 1, scan_en 1
      - both 10 ns
    * - bist
-     - as func, BIST owns the SRAM ports
+     - as func, and at the slice BIST owns the SRAM ports
      - as func
 
 The flow's own SDC leaves ``test_mode``, ``scan_en`` and the clock-gate enables
 free. OpenSTA passes no clock edge through an ICG whose enable is held at 1, so
 setting them in the flow would leave the gated registers and the slice boundary
-untimed. Sign-off's modes set them.
+untimed. The clamp enables and the slice clock-gate enables switch in every
+power sequence, so func and bist leave them free too, and their paths and the
+clock-gating checks are timed there. Only slices_off holds them, at the values
+of the steady off state.
 
 Power domains and sequencing
 ----------------------------

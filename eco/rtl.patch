@@ -55,15 +55,17 @@ diff -ru a/rtl/sf_bisnp_arb.sv b/rtl/sf_bisnp_arb.sv
 diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
 --- a/rtl/sf_out.sv
 +++ b/rtl/sf_out.sv
-@@ -9,6 +9,7 @@
+@@ -8,7 +8,9 @@
+   input  logic result_valid,
    input  logic [SRES_W-1:0] result_data,
    output logic [$clog2(RESULT_SLOTS+1)-1:0] results_pending_next,
++  output logic [$clog2(RESULT_SLOTS+1)-1:0] results_queued,
    output logic result_taken,
 +  output logic result_taken_stream,
  
    output logic res_valid,
    output logic [SRES_W-1:0] res_data,
-@@ -17,12 +18,13 @@
+@@ -17,12 +19,13 @@
    // BISnp from the tracker
    input  logic bisnp_load,
    input  logic [SBISNP_W-1:0] bisnp_load_data,
@@ -78,7 +80,7 @@ diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
    input  logic bisnp_ready,
    output logic busy
  );
-@@ -54,6 +56,7 @@
+@@ -54,6 +57,7 @@
    logic output_free;
    logic taken;
    logic taken_q;
@@ -86,7 +88,7 @@ diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
  
    // stage 8 result register
    always_ff @(posedge clk) begin
-@@ -144,7 +147,13 @@
+@@ -144,10 +148,21 @@
      end
    end
  
@@ -100,7 +102,15 @@ diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
    assign results_pending_next = pending + {{(PENDING_W-1){1'b0}}, result_valid}
                                          - {{(PENDING_W-1){1'b0}}, taken_q};
  
-@@ -159,10 +168,16 @@
++  // The results already queued when a victim is chosen: a result written in
++  // the same cycle, the allocating lookup's own or another lookup's beside a
++  // sweeper allocation, is later than the victim.
++  assign results_queued = pending - {{(PENDING_W-1){1'b0}}, taken_q};
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       pending <= '0;
+@@ -159,10 +174,16 @@
    // BISnp output register with a skid register, so that the tracker never
    // waits on bisnp_ready within the cycle. bisnp_ready only picks whether the
    // output register loads.
@@ -117,7 +127,7 @@ diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
  
    assign bisnp_load_ready = ~bisnp_skid_valid;
    assign bisnp_free = ~bisnp_valid | bisnp_ready;
-@@ -192,6 +207,38 @@
+@@ -192,6 +213,38 @@
      end
    end
  
@@ -191,9 +201,20 @@ diff -ru a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic read_issue;
    logic [SET_W-1:0] read_set;
    logic r4_valid;
-@@ -276,9 +278,11 @@
+@@ -119,6 +121,7 @@
+   logic sweep_alloc_grant;
+   logic sweep_release;
+   logic [$clog2(RESULT_SLOTS+1)-1:0] results_pending_next;
++  logic [$clog2(RESULT_SLOTS+1)-1:0] results_queued;
+   logic bisnp_load_ready;
+   logic bisnp_load;
+   logic [SBISNP_W-1:0] bisnp_load_data;
+@@ -274,11 +277,13 @@
+     .sweep_ld(sweep_ld),
+     .sweep_grant(sweep_alloc_grant),
      .tracker_free(tracker_free),
-     .results_pending_next(results_pending_next),
+-    .results_pending_next(results_pending_next),
++    .results_queued(results_queued),
      .result_taken(result_taken),
 +    .result_taken_stream(result_taken_stream),
      .bisnp_load_ready(bisnp_load_ready),
@@ -203,9 +224,11 @@ diff -ru a/rtl/sf_slice.sv b/rtl/sf_slice.sv
      .bisnp_sent(bisnp_sent),
      .bisnp_sent_entry(bisnp_sent_entry),
      .birsp_valid(birsp_valid),
-@@ -344,16 +348,18 @@
+@@ -343,17 +348,20 @@
+     .result_valid(result_valid),
      .result_data(result_data),
      .results_pending_next(results_pending_next),
++    .results_queued(results_queued),
      .result_taken(result_taken),
 +    .result_taken_stream(result_taken_stream),
      .res_valid(res_valid),
@@ -226,9 +249,14 @@ diff -ru a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 diff -ru a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
 --- a/rtl/sf_tracker.sv
 +++ b/rtl/sf_tracker.sv
-@@ -26,11 +26,13 @@
-   // results still in the slice, for BISnp order
-   input  logic [$clog2(RESULT_SLOTS+1)-1:0] results_pending_next,
+@@ -23,14 +23,16 @@
+   output logic sweep_grant,
+   output logic tracker_free,
+ 
+-  // results still in the slice, for BISnp order
+-  input  logic [$clog2(RESULT_SLOTS+1)-1:0] results_pending_next,
++  // results already in the slice's result queue, for BISnp order
++  input  logic [$clog2(RESULT_SLOTS+1)-1:0] results_queued,
    input  logic result_taken,
 +  input  logic result_taken_stream,
  
@@ -350,9 +378,10 @@ diff -ru a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
        if (alloc && free_pick[entry]) begin
          entry_key[entry] <= alloc_key;
          entry_ld[entry] <= alloc_ld;
-         entry_ahead[entry] <= results_pending_next;
+-        entry_ahead[entry] <= results_pending_next;
 -      end else if (result_taken && (entry_ahead[entry] != '0)) begin
 -        entry_ahead[entry] <= entry_ahead[entry] - 1'b1;
++        entry_ahead[entry] <= results_queued;
 +        entry_gone[entry] <= 1'b0;
 +      end else if (result_taken) begin
 +        if (entry_gone[entry] || (entry_ahead[entry] == '0)) begin

@@ -342,7 +342,67 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
        code = word[RES_CODE_LSB +: 4];
        data = word[RES_DATA_LSB +: 32];
        if (item.expected_code >= 0 && code != item.expected_code)
-@@ -1317,6 +1322,302 @@
+@@ -703,6 +708,39 @@
+     end
+   endfunction
+ 
++  // BISnp wait after the last of its earlier results is accepted
++  task automatic measure_bisnp_wait(int slice, int earlier[$], int snoops, string label, output longint waited);
++    longint start = cycle;
++    longint last = 0;
++    bit all_done = 1'b0;
++    while (!all_done) begin
++      tick();
++      all_done = 1'b1;
++      foreach (earlier[index])
++        if (!ticket_done.exists(earlier[index])) all_done = 1'b0;
++      if (!all_done && snoops_total != snoops) begin
++        model.fail($sformatf("%s: BISnp left before its earlier results were accepted", label));
++        waited = 0;
++        return;
++      end
++      if (cycle - start > 40) fatal_stop($sformatf("%s: earlier results not accepted", label));
++    end
++    foreach (earlier[index])
++      if (ticket_cycle[earlier[index]] > last) last = ticket_cycle[earlier[index]];
++    while (snoops_total == snoops && cycle - last < 20) tick();
++    if (snoops_total == snoops) begin
++      model.fail($sformatf("%s: no BISnp within 20 cycles of its last earlier result", label));
++      waited = 20;
++      return;
++    end
++    waited = snoop_cycle[slice] - last;
++    $display("BISnp wait %0d cycles: %s", waited, label);
++    if (waited < 1)
++      model.fail($sformatf("%s: BISnp left %0d cycles after its last earlier result", label, waited));
++    if (waited > 12)
++      model.fail($sformatf("%s: BISnp left %0d cycles after its last earlier result, limit 12", label, waited));
++  endtask
++
+   // tests
+   task automatic test_latency();
+     enable(16'h0001);
+@@ -1269,6 +1307,8 @@
+     logic [LINE_W-1:0] lines[8];
+     logic [3:0] owners[8] = '{3, 3, 3, 3, 3, 3, 3, 3};
+     logic [BISNP_W-1:0] snoop;
++    longint wait_max;
++    string wait_worst;
+     enable(16'h0008);
+ 
+     // strays with nothing outstanding
+@@ -1304,6 +1344,10 @@
+     tick(20);
+     send_stray(snoop[11:0], snoop[15:12]);
+     host_hold = 1'b0;
++
++    // The replayed lookup evicts again, and its BISnp can leave while the
++    // host still holds answers, so it is answered here.
++    release_snoops();
+     drain();
+     check_registers();
+ 
+@@ -1317,6 +1361,302 @@
      drain();
      check_registers();
  
@@ -645,7 +705,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // BISnps queued behind a stalled port, from each slice alone and then from two slices
      note("BISnps waiting at the port");
      for (int way = 0; way < WAYS; way++) begin
-@@ -1345,6 +1646,108 @@
+@@ -1345,6 +1685,235 @@
      wait_snoops(snoops_total + 12, 200, "BISnps of slices 2 and 7");
      drain();
  
@@ -690,7 +750,6 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
 +    // before its victim and for no others.
 +    note("BISnps behind earlier results at a stalled result port");
 +    begin
-+      longint wait_max;
 +      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
 +        int stalled;
 +        int snoops;
@@ -721,8 +780,136 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
 +          model.fail($sformatf("slice %0d: BISnp left %0d cycles after its last earlier result", slice, waited));
 +        drain();
 +      end
-+      $display("FIGURE bisnp_wait_cycles %0d", wait_max);
 +    end
++    wait_worst = "every earlier result in the top";
++
++    // Slice 2 evicts a line of LD 0 while a hit of LD 1 waits at stalled
++    // port 1. The BISnp waits for that hit alone, and not for the evicting
++    // lookup's own result. That result waits at stalled port 0, leaves at
++    // once through open port 0, waits behind the hit at port 1, or leaves
++    // as port 0 opens with port 1.
++    note("a BISnp behind an earlier hit of another LD, not behind its own result");
++    enable(16'h000b);
++    begin
++      logic [3:0] ld_0_owners[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
++      logic [LINE_W-1:0] hit_line;
++      string own_result[4] = '{"stalled on stream 0", "open on stream 0", "behind it on stream 1",
++                               "on stream 0 opened with stream 1"};
++      hit_line = line_at(2, 308, 20000);
++      fill_set(2, 307, ld_0_owners, 20010, lines);
++      expect_code(0, 1, META_S, hit_line, RES_GRANT);
++      settle();
++      for (int variant = 0; variant < 4; variant++) begin
++        int snoops;
++        int earlier[$];
++        longint waited;
++        string label;
++        res_ready_hold[1] = 1'b1;
++        tick();
++        snoops = snoops_total;
++        earlier.push_back(push(1, memory_word(1, META_A, hit_line)));
++        tick(30);
++        res_ready_hold[0] = variant != 1;
++        void'(push(variant == 2 ? 1 : 0, memory_word(0, META_S, line_at(2, 307, 20020 + variant))));
++        tick(100);
++        res_ready_hold[1] = 1'b0;
++        if (variant != 0) res_ready_hold[0] = 1'b0;
++        label = $sformatf("slice 2, hit of LD 1 on stream 1, own result %s", own_result[variant]);
++        measure_bisnp_wait(2, earlier, snoops, label, waited);
++        if (waited > wait_max) begin
++          wait_max = waited;
++          wait_worst = label;
++        end
++        res_ready_hold = '{1'b0, 1'b0};
++        drain();
++      end
++    end
++    enable(16'h0008);
++
++    // Hits on stream X fill the top's three registers for that stream while
++    // port X is stalled, so the last of them are still in the slice when a
++    // miss on stream Y chooses its victim. Y is X, or the other stream
++    // stalled or open.
++    note("BISnps behind earlier results still in the slice");
++    begin
++      int sweep_slices[2] = '{0, 5};
++      int counts[5] = '{1, 3, 4, 5, 7};
++      int evict_tag;
++      evict_tag = 21000;
++      foreach (sweep_slices[slice_index]) begin
++        int slice;
++        logic [LINE_W-1:0] hit_lines[8];
++        slice = sweep_slices[slice_index];
++        fill_set(slice, 311, owners, 20100, lines);
++        fill_set(slice, 312, owners, 20200, hit_lines);
++        settle();
++
++        // earlier results on both streams, the ports opening 12 cycles apart
++        for (int first_open = 0; first_open < 2; first_open++) begin
++          for (int evict_stream = 0; evict_stream < 2; evict_stream++) begin
++            int snoops;
++            int earlier[$];
++            longint waited;
++            string label;
++            res_ready_hold = '{1'b1, 1'b1};
++            tick();
++            snoops = snoops_total;
++            for (int index = 0; index < 8; index++)
++              earlier.push_back(push(index % 2, memory_word(3, META_S, hit_lines[index])));
++            tick(30);
++            void'(push(evict_stream, memory_word(3, META_S, line_at(slice, 311, evict_tag++))));
++            tick(100);
++            res_ready_hold[first_open] = 1'b0;
++            tick(12);
++            res_ready_hold[1 - first_open] = 1'b0;
++            label = $sformatf("slice %0d, 4 hits on each stream, stream %0d opened first, eviction on stream %0d",
++                              slice, first_open, evict_stream);
++            measure_bisnp_wait(slice, earlier, snoops, label, waited);
++            if (waited > wait_max) begin
++              wait_max = waited;
++              wait_worst = label;
++            end
++            drain();
++          end
++        end
++
++        // earlier results on one stream
++        foreach (counts[count_index]) begin
++          for (int hit_stream = 0; hit_stream < 2; hit_stream++) begin
++            for (int mode = 0; mode < 3; mode++) begin
++              int snoops;
++              int evict_stream;
++              int earlier[$];
++              longint waited;
++              string label;
++              evict_stream = mode == 0 ? hit_stream : 1 - hit_stream;
++              res_ready_hold[hit_stream] = 1'b1;
++              if (mode == 2) res_ready_hold[evict_stream] = 1'b1;
++              tick();
++              snoops = snoops_total;
++              for (int index = 0; index < counts[count_index]; index++)
++                earlier.push_back(push(hit_stream, memory_word(3, META_S, hit_lines[index])));
++              tick(30);
++              void'(push(evict_stream, memory_word(3, META_S, line_at(slice, 311, evict_tag++))));
++              tick(100);
++              res_ready_hold[hit_stream] = 1'b0;
++              label = $sformatf("slice %0d, %0d hits on stream %0d, eviction on stream %0d %s", slice,
++                                counts[count_index], hit_stream, evict_stream,
++                                mode == 0 ? "behind them" : (mode == 1 ? "open" : "stalled"));
++              measure_bisnp_wait(slice, earlier, snoops, label, waited);
++              if (waited > wait_max) begin
++                wait_max = waited;
++                wait_worst = label;
++              end
++              res_ready_hold = '{1'b0, 1'b0};
++              drain();
++            end
++          end
++        end
++      end
++    end
++    $display("longest BISnp wait %0d cycles: %s", wait_max, wait_worst);
++    $display("FIGURE bisnp_wait_cycles %0d", wait_max);
 +
 +    // Random evictions with all three output ports stalling, each result port
 +    // also in bursts. Each set is used from one stream only, which keeps its
@@ -754,7 +941,7 @@ diff -ru a/tb/sf_top_tb.sv b/tb/sf_top_tb.sv
      // evictions in every slice against a port that is mostly not ready
      build_pool(8, 1, 12, 9900);
      bisnp_ready_percent = 25;
-@@ -1979,6 +2382,9 @@
+@@ -1979,6 +2548,9 @@
    task automatic finish_run();
      drain();
      model.check_idle();

@@ -73,7 +73,7 @@ step eco-equiv-slice make eco-equiv-slice
 step eco-equiv-top make eco-equiv-top
 step eco-bench make eco-bench
 step eco-bench-release make eco-bench-release
-for fault in present age first; do
+for fault in present age first own; do
   step eco-bench-fault-$fault make eco-bench-fault-$fault
 done
 eco_signoff() {

@@ -27,7 +27,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% |
 | lookup latency, unloaded | at most 12 cycles | 10 cycles | 10 cycles |
 | evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 85 |
-| BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | 6 cycles (`test=stray`) |
+| BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | missed: 8 cycles with earlier results still in the slice when the victim is chosen, 5 with all of them in the top (`test=stray`) |
 | power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,696 cycles (bound 76,545) |
 | slice outputs through clamps (`make check-clamps`) | every output | 840 of 840 | 840 of 840 |
 | four-state run of the final netlists through drain, power-off, traffic, power-up and clear | no top output unknown | 0 unknown, 84 results right (r29) | 0 unknown, 84 results right |
@@ -110,6 +110,12 @@ netlists' own checks.
   mutant that no earlier draw made.
 - With both result streams busy every cycle the latency is 11 to 16 cycles,
   mostly 13 (10 unloaded, against 12).
+- Release 1.1 misses its BISnp wait goal: a BISnp leaves up to 8 cycles
+  after its last earlier result is accepted, against at most 6, when earlier
+  results are still in the slice's queue as the victim is chosen
+  (Specification, BISnp wait in release 1.1). The row in `signoff/pending`
+  makes both ECO configurations' goals check open, so under `--release` they
+  fail on that item alone.
 - Release 1.1: setup slack falls to +25.2 ps at both levels, the slice's
   wire length grows by 26%, two slice scan chains now invert, one full slice
   sweeping alone without lookups takes 8,255 cycles where release 1.0 took
