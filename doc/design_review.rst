@@ -419,5 +419,5 @@ after release 1.1 was first signed off.
        power sequence, so sign-off never timed them.
      - moderate
      - Func and bist hold only ``test_mode`` and ``scan_en``.
-     - Sign-off's timing at ``sf_top`` and ``sf_top_eco`` and flat timing
-       (run r50).
+     - Sign-off's timing at ``sf_top`` and ``sf_top_eco`` (run r52) and flat
+       timing of both releases (run r50).

@@ -263,3 +263,15 @@ releases' final netlists. Release 1.1 is that run. Run r46 drew four more DRC sa
 ECO top, 0 markers in each. CI runs
 the lock, design and bench checks of both ECO configurations on the patched
 sources (runs r41 and r44).
+
+Release 1.1's entry count was then found to take the allocating lookup's own
+result as an earlier one, so that a BISnp could wait for the whole stall of
+its own lookup's result port (design review U5). Commit 95584e6 mends it,
+measures the BISnp wait where earlier results are still in the slice (8
+cycles against the goal of 6, listed as a miss, U6), and lets the top's func
+and bist modes time the clamp and clock-gate enables (U7). Run r52 timed the
+new layouts and release 1.0's top under the new modes, run r50 rebuilt both
+releases from a clean checkout with every own check passing but had its four
+sign-off runs refused for asking for the record and the release bars at
+once, and run r51 wrote the new record of both ECO configurations in whole
+runs on r50's build.

@@ -16,26 +16,26 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 
 ## Targets
 
-| target | limit | release 1.0 (run r27) | release 1.1 (runs r42, r43 and r47) |
+| target | limit | release 1.0 (run r27) | release 1.1 (runs r50 to r52) |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +25.2 ps, top +25.2 ps |
-| hold at FF, every mode | slack >= 0 | slice +14.0 ps, top +14.8 ps | slice +14.0 ps, top +14.4 ps |
-| setup and hold across both levels, flat (`make flat-timing`) | slack >= 0 | +72.9 ps at SS, +14.5 ps at FF | +8.9 ps at SS, +12.1 ps at FF |
+| setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +32.8 ps, top +37.2 ps |
+| hold at FF, every mode | slack >= 0 | slice +14.0 ps, top +14.8 ps | slice +14.0 ps, top +14.8 ps |
+| setup and hold across both levels, flat (`make flat-timing`) | slack >= 0 | +72.9 ps at SS, +14.5 ps at FF | +7.9 ps at SS, +15.2 ps at FF |
 | SLVT share | at most 32% of instances | 0% (RVT and LVT only) | 0% (RVT and LVT only) |
 | static IR drop in the storm, slice | 0.6% (its share of 3% at 1.25 x storm power) | VDD 0.34%, VSS 0.36% | VDD 0.34%, VSS 0.36% |
-| static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | VDD 0.20%, VDD_SF 1.56%, VSS 1.04% |
+| static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | VDD 0.20%, VDD_SF 1.55%, VSS 1.04% |
 | static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% |
 | lookup latency, unloaded | at most 12 cycles | 10 cycles | 10 cycles |
 | evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 85 |
 | BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | missed: 8 cycles with earlier results still in the slice when the victim is chosen, 5 with all of them in the top (`test=stray`) |
-| power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,696 cycles (bound 76,545) |
+| power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,624 cycles (bound 76,545) |
 | slice outputs through clamps (`make check-clamps`) | every output | 840 of 840 | 840 of 840 |
 | four-state run of the final netlists through drain, power-off, traffic, power-up and clear | no top output unknown | 0 unknown, 84 results right (r29) | 0 unknown, 84 results right |
 | scan shift through every chain of the final netlists | every chain | 36 chains, 54,788 flops, 0 mismatches | 36 chains, 55,444 flops, 0 mismatches |
-| slice outline | 53% utilization, at most 20,300 um2 | 112.482 x 180.09 um, 20,257 um2, 52.3% | same outline, 53.3% |
+| slice outline | 53% utilization, at most 20,300 um2 | 112.482 x 180.09 um, 20,257 um2, 52.3% | same outline, 53.2% |
 | die | at most 210,000 um2 | 500.418 x 419.31 um, 209,830 um2 | same die and slice places |
 | SRAM power, accessed every cycle | 2.0 mW a macro (estimate) | 2.72 mW a macro | 2.72 mW a macro |
-| slice size | about 25,000 instances (estimate) | 28,863 cells at synthesis | 29,878 cells at synthesis, 2,064 cells added and 605 removed by the ECO |
+| slice size | about 25,000 instances (estimate) | 28,863 cells at synthesis | 30,400 cells at synthesis, 2,268 cells added and 586 removed by the ECO |
 | top size | about 15,000 instances (estimate) | 16,510 cells at synthesis | 16,658 cells at synthesis, 517 cells added and 478 removed by the ECO |
 
 Figures come from the runs named, listed in `runs/runs.csv` with the commit
@@ -50,27 +50,39 @@ passed (runs r27 and r29). Runs r31 (commit a1c5948), r36 (commit 7f411ce,
 all 53 steps), r45 (commit cf3340c) and r47 (commit 4c249c9, as the first
 half of release 1.1's run) repeated it from clean checkouts with
 byte-identical layouts.
-Its RTL, constraints and layout scripts are frozen: `make signoff` still
-rebuilds it with the DEF checksums of runs r22 and r23.
+Its RTL and layout scripts are frozen: `make signoff` still rebuilds it with
+the DEF checksums of runs r22 and r23. Its top's func and bist modes now leave
+the clamp enables and the slice clock-gate enables free, as they switch in
+every power sequence. On the same layout, sign-off's timing group under those
+modes passed with the slacks of run r27 (run r52), and flat timing too (run
+r50). No whole sign-off run of release 1.0 was made under them.
 
-**Release 1.1: signed off.** Commit 4c249c9, run r47. It holds a BISnp at
-the arbiter for the earlier results of its slice alone (Specification, BISnp
-wait in release 1.1), as a functional ECO on release 1.0's routed databases:
-the patches in `eco/`, then `make eco`. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release HANDOFF_RUN=r47 ECO_HANDOFF_RUN=r47` passed all 93
-steps in 203 minutes: SIGNOFF PASS at `sf_slice` (29 checks), `sf_top` (30),
-`sf_slice_eco` (30) and `sf_top_eco` (31, with the levels check and the goal
-of at most 6 cycles of BISnp wait), with layouts byte for byte those of runs
-r22, r23 and r43, and every own check of both releases on their final
-netlists, with each bad input failing as it must. Its hand-off set
-(`make handoff-eco`) names commit 4c249c9 and run r47. Run r45 (commit
-cf3340c) had reached the same sign-off verdicts but ended before the ECO
-netlists' own checks.
+**Release 1.1: not signed off.** It holds a BISnp at the arbiter for the
+earlier results of its slice alone (Specification, BISnp wait in release
+1.1), as a functional ECO on release 1.0's routed databases: the patches in
+`eco/`, then `make eco`. Commit 95584e6 mends the count that a new tracker
+entry takes (design review U5) and measures the BISnp wait where it is
+longest. The goal of at most 6 cycles is missed at 8, a row in
+`signoff/pending`, so sign-off at `sf_slice_eco` and `sf_top_eco` can be
+OPEN at best, and `--release` fails on that item. From a clean checkout of
+95584e6, `make signoff` (run r50) rebuilt both releases and passed 88 of 94
+steps: every own check of release 1.1 on its new netlists and patched RTL
+passed, with each bad input failing as it must. The six failed steps are the
+four sign-off runs, which the sign-off command refused because
+`SIGNOFF_ARGS="--release --record"` asks for the record and the release bars
+in one run, and the two march IR sums, which need those runs. On run r50's
+build, whole runs with `--record` gave SIGNOFF OPEN at `sf_slice_eco` (28
+checks passed, open: goals) and SIGNOFF OPEN at `sf_top_eco` (28 passed,
+open: the goals and the levels check, which reads the slice's OPEN), run
+r51. Its hand-off set
+(`make handoff-eco`) names commit 95584e6 and run r50. The release 1.1 of
+commit 4c249c9 (run r47) was signed off, but its tracker counts the
+allocating lookup's own result as earlier.
 
 ## Closed
 
 - Specification, interface, integration notes and the design review (`doc/`),
-  with findings R1 to R15, S1 to S6 and, for release 1.1, U1 to U4, each
+  with findings R1 to R15, S1 to S6 and, for release 1.1, U1 to U7, each
   with the test or run that covers it; the protocol models pass with every
   rule on (`make model`).
 - RTL and self-checking testbench of both levels; the sign-off command's
@@ -82,10 +94,9 @@ netlists' own checks.
 - Release 1.1: plan, review rows, models, bench patch and power-off bound
   (76,545 cycles for a full filter with a slow host, against 92,929), run
   r42; the ECO stage and both ECO configurations, with ports, pins, outline
-  and the top's clock tree unchanged, run r43; one whole `make signoff`
-  under `--release` from a clean checkout, SIGNOFF PASS at all four
-  configurations and every own check on both releases' final netlists, with
-  both hand-off sets read back, run r47.
+  and the top's clock tree unchanged, run r43; with the mended entry count,
+  the ECO rebuilt from a clean checkout with every own check on its final
+  netlists and its hand-off set read back, run r50.
 - The proofs of the mutants that the bench can't see run on both releases'
   RTL (`make mutant-proofs`, `make mutant-proofs-eco`), and the slice's ECO
   survivor 111 of run r43 has a bench case that fails on it.
@@ -102,9 +113,13 @@ netlists' own checks.
 - UPF: the supply regions are drawn by the floorplan, and the clamps are
   checked by `make check-clamps`, because the router's reader serves neither.
 - DRC beyond sign-off's own draws covers 122 of 228 slice windows and 1,203
-  of 2,142 top windows of release 1.0 (runs r25 and r40), and 102 of 228
-  windows of release 1.1's slice, 42 of the 53 that hold the ECO's cells
-  (run r46), and 872 of 2,142 windows of release 1.1's top (run r49).
+  of 2,142 top windows of release 1.0 (runs r25 and r40). Release 1.1's
+  current layouts have sign-off's own draws alone (run r51); the further
+  draws of runs r46 and r49 were on its layouts of commit 4c249c9.
+- Release 1.1 of commit 95584e6 has no `--release` sign-off run. The record
+  of both ECO configurations was written by run r51, and the march IR sums of
+  both releases were not formed in run r50 (run r51 formed release 1.1's).
+  Release 1.0 has had no whole sign-off run since its top's modes changed.
 - Surviving mutants rest on proofs, some under argued conditions, and the
   mutants check draws differently from run to run, so a draw may leave a
   mutant that no earlier draw made.
@@ -116,11 +131,12 @@ netlists' own checks.
   (Specification, BISnp wait in release 1.1). The row in `signoff/pending`
   makes both ECO configurations' goals check open, so under `--release` they
   fail on that item alone.
-- Release 1.1: setup slack falls to +25.2 ps at both levels, the slice's
-  wire length grows by 26%, two slice scan chains now invert, one full slice
-  sweeping alone without lookups takes 8,255 cycles where release 1.0 took
-  6,196, the message model runs with four requests, and the bench leaves the
-  sweeper's BISnps unchecked against earlier results (runs r42 and r43).
+- Release 1.1: setup slack falls to +32.8 ps at the slice and +37.2 ps at
+  the top, the slice's wire length grows by 26%, two slice scan chains
+  invert, one full slice sweeping alone without lookups takes 8,255 cycles
+  where release 1.0 took 6,196, the message model runs with four requests,
+  and the bench leaves the sweeper's BISnps unchecked against earlier
+  results (runs r42, r50 and r51).
 
 ## Using it
 
@@ -137,9 +153,10 @@ all installed on the machine.
   views, then the release 1.1 ECO with its hand-off set; the sign-off command
   at both levels and both ECO configurations runs beside every own check of
   both releases (about three and a half hours at the default of six cores a
-  run, run r47).
+  run, run r47; run r50 built both releases in 14 minutes).
   `SIGNOFF_ARGS=--release` applies the release bars; `HANDOFF_RUN=NAME` and
-  `ECO_HANDOFF_RUN=NAME` name the runs in the manifests.
+  `ECO_HANDOFF_RUN=NAME` name the runs in the manifests. The sign-off command
+  writes the record (`--record`) only in a run without `--release`.
 - `make handoff`, `make handoff-eco`: the hand-off views of release 1.0
   (`build/handoff/`) and of release 1.1 (`build/eco/handoff/`), each with
   `MANIFEST.tsv`; `make handoff-check` and `make handoff-check-eco` read them
