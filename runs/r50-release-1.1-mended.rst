@@ -1,4 +1,4 @@
-r50 to r52: release 1.1 with the mended tracker count and timed enables
+r50 to r53: release 1.1 with the mended tracker count and timed enables
 =======================================================================
 
 Commit 95584e6 changes release 1.1 in three ways. A new tracker entry takes
@@ -169,4 +169,11 @@ release 1.0's levels had no whole sign-off run under the new modes, so
 release 1.0's march sum was not formed again. With the goal's row in
 ``signoff/pending``, a ``--release`` run at either ECO configuration fails on
 that open item. No DRC draw beyond sign-off's own was made on the new ECO
-layouts. CI was not run on this commit before it landed.
+layouts.
+
+CI (r53)
+--------
+
+``bash .ci/run`` on a fresh clone of commit caa4a03, with only PATH set and an
+empty HOME, passed 11 of 11 steps in about 27 minutes, among them the bench of
+both ECO configurations on the mended sources.

@@ -51,3 +51,4 @@ r49,2026-12-21,4c249c9,sf_top_eco,DRC draws,,,,,,,,0,"sign-off drc draws on rele
 r50,2026-12-22,95584e6,both,release 1.1 release run,,,53.2,,,,,0,"make signoff SIGNOFF_ARGS=""--release --record"" HANDOFF_RUN=r50 ECO_HANDOFF_RUN=r50 from a clean checkout: 88 of 94 steps; the four sign-off runs were refused for combining --record and --release and the two march sums lacked their reports; every own check of release 1.1 on the mended ECO passed; bisnp_wait_cycles 8; flat +7.9 ps setup +15.2 ps hold"
 r51,2026-12-22,95584e6,both,ECO sign-off record,,,,32.8,0,14.0,,0,"signoff run --record whole on r50's build: SIGNOFF OPEN at sf_slice_eco (28 passed; open goals) and sf_top_eco (28 passed; open levels and goals; setup +37.2 ps hold +14.8 ps); figures written to runs/signoff.csv; ECO march VDD_SF 0.511% + 1.828% = 2.338%"
 r52,2026-12-22,95584e6,both,timing under new modes,,,,,,,,,"signoff --only timing on layouts byte-identical to r50: sf_top +72.6 ps setup +14.8 ps hold with 38594 timed endpoints and 16 exceptions; sf_slice_eco +32.8/+14.0 ps; sf_top_eco +37.2/+14.8 ps; 8 of 8 timing checks passed in each"
+r53,2026-12-23,caa4a03,both,CI,,,,,,,,,"bash .ci/run on a fresh clone with only PATH in the environment and an empty HOME: 11 of 11 steps in about 27 min"
