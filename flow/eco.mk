@@ -93,8 +93,12 @@ ECO_SLICE_DIFF_VIEWS = $(SS_LIBS) $(SRAM_LIB) --lef $(SRAM_LEF)
 ECO_TOP_DIFF_VIEWS = $(SS_LIBS) $(SLICE)/abstract_final/sf_slice_ss.lib --lef $(SLICE)/abstract_final/sf_slice.lef
 ECO_SLICE_DIFF = python3 flow/eco/netlist_diff.py --level sf_slice --old $(SLICE)/final/sf_slice.def \
   --new $(ECO_SLICE)/synth/synth.v --liberty $(ECO_SLICE_DIFF_VIEWS)
+# The top's comparison takes eight times the patterns: with the slice's 4,096, two nets of the
+# arbiter that differ only where a dozen inputs take one set of values were paired, and the
+# layout failed its equivalence proof (run r54).
 ECO_TOP_DIFF = python3 flow/eco/netlist_diff.py --level sf_top --old $(TOP)/final/sf_top.def \
-  --new $(ECO_TOP)/synth/synth.v --liberty $(ECO_TOP_DIFF_VIEWS)
+  --new $(ECO_TOP)/synth/synth.v --liberty $(ECO_TOP_DIFF_VIEWS) --chunk $(ECO_TOP_DIFF_CHUNK)
+ECO_TOP_DIFF_CHUNK := 2048
 
 eco-diff: $(ECO_SLICE)/diff/patch.json $(ECO_TOP)/diff/patch.json
 
@@ -107,7 +111,7 @@ $(ECO_SLICE)/diff/patch.json: $(ECO_SLICE)/diff.stamp
 
 $(ECO_TOP)/diff.stamp: $(TOP)/final/sf_top.def $(ECO_TOP)/synth/synth.v FORCE
 	$(call stamp,$(TOP)/final/sf_top.def $(ECO_TOP)/synth/synth.v $(SS_LIBS) $(SLICE)/abstract_final/sf_slice_ss.lib \
-	  $(SLICE)/abstract_final/sf_slice.lef $(ECO_DIFF_SCRIPTS),)
+	  $(SLICE)/abstract_final/sf_slice.lef $(ECO_DIFF_SCRIPTS),$(ECO_TOP_DIFF_CHUNK))
 
 $(ECO_TOP)/diff/patch.json: $(ECO_TOP)/diff.stamp
 	@mkdir -p $(@D)

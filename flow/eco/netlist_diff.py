@@ -13,11 +13,22 @@ import netlist as netlists  # noqa: E402
 
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*_$")
 SCAN_PINS = ("SI", "SE")
+# bits of each chunk of the patterns, 256 unless --chunk sets it (set_chunk)
 CHUNK = 256
 # bias of each chunk of the patterns: k ANDs k words, -k ORs them
 BIASES = (1, 1, 1, 1, 1, 1, 2, -2, 3, -3, 4, -4, 6, -6, 8, -8)
 BITS = CHUNK * len(BIASES)
 MASK = (1 << BITS) - 1
+
+
+def set_chunk(bits):
+    """More patterns make a false pairing of two nets rarer: nets are paired by their values
+    on the patterns alone, and two nets that differ only where a dozen inputs take one set
+    of values can agree on every one of 4,096 patterns."""
+    global CHUNK, BITS, MASK
+    CHUNK = bits
+    BITS = CHUNK * len(BIASES)
+    MASK = (1 << BITS) - 1
 TIE_MASTERS = {0: ("TIELOx1_ASAP7_75t_R", "L"), 1: ("TIEHIx1_ASAP7_75t_R", "H")}
 PORT_BUFFER = ("BUFx2_ASAP7_75t_R", "A", "Y")
 
@@ -815,10 +826,12 @@ def main():
     parser.add_argument("--patch", help="patch to write")
     parser.add_argument("--report")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chunk", type=int, default=256, help="bits of each of the 16 chunks of patterns")
     parser.add_argument("--check", action="store_true", help="apply the patch and simulate again")
     parser.add_argument("--check-patch", help="check this patch instead of writing one")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
+    set_chunk(arguments.chunk)
     start = time.time()
 
     library = Library(arguments.liberty, arguments.lef)
