@@ -408,11 +408,13 @@ after release 1.1 was first signed off.
        the entry's count reaches zero outlast the last result's way to its
        port.
      - moderate
-     - None in this release: the wait is measured where it is longest and
-       listed as a miss.
+     - The arbiter may grant a BISnp in its first cycle, so that it can be
+       taken in its second, and a BISnp taken while the staging register, its
+       skid entry and the port register are free goes straight to the port
+       register. Both take a cycle off the BISnp's way through the top.
      - test=stray (earlier results in the slice on either stream, the own
        result on either stream, stalled or open, on two slices): up to 8
-       cycles (run r50).
+       cycles before the change (run r50), 6 after it (run r54).
    * - U7
      - The functional and BIST modes held the clamp enables and the slice
        clock-gate enables by case analysis, although both switch in every

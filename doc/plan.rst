@@ -311,7 +311,10 @@ In that first cycle ``sf_bisnp_arb`` sets, for each stream, the results that
 the BISnp must wait for to the slice's results then in the top less the later
 count, or zero. The results then in the top are those counted in ``in_top``
 less the ones accepted in the cycle before, which ``in_top`` takes off only in
-the next cycle. The arbiter never takes a BISnp in its first cycle. The later
+the next cycle. The arbiter never takes a BISnp in its first cycle, but it may
+grant it then, so that the BISnp can be taken in its second cycle. A grant that
+the BISnp cannot use then passes to another slice in the next cycle, once in
+each BISnp's life. The later
 results are the newest of the slice's results on a stream, and one slice's
 results on one stream leave in order, so the oldest of them are exactly the
 earlier ones. A slice's results on one stream occupy at most three registers of
@@ -319,6 +322,12 @@ the top (the merge's holding register, the port register and its skid entry),
 so a count held at 3 still covers every later result that the top holds. A
 result taken in the BISnp's first cycle is later, and the top counts it in the
 next cycle.
+
+A BISnp taken while the arbiter's staging register and skid entry are empty,
+and the port register is empty or leaving, goes straight to the port register,
+with a[8:6] rebuilt from the slice and the tag in that cycle. Otherwise it
+waits in the staging register as before, so BISnps leave the port in the order
+in which they were taken.
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +373,15 @@ slice to count it, one for the age, one for the registered choice, one for the
 load and one in the output register), and its first cycle is never a take.
 
 The README's goal for release 1.1 is that a BISnp leaves at most 6 cycles after
-its last earlier result is accepted. It is met while every earlier result is
-already in the top when the victim is chosen (5 cycles in test=stray). When
-earlier results are still in the slice's queue then, the last of them reaches
+its last earlier result is accepted. It is longest when earlier results are
+still in the slice's queue as the victim is chosen: the last of them reaches
 its port sooner than the BISnp that follows it. From the cycle the entry's
-earlier count reaches zero, the BISnp takes the age, the choice, the load, the
-output register, its first cycle, the arbiter's registered grant and the port
-register. Test=stray measures up to 8 cycles (four earlier results on each
-stream), which is a miss listed in ``signoff/pending``.
+earlier count reaches zero, the BISnp takes the age, the choice, the load into
+the output register, its first cycle at the arbiter, in which it is granted,
+its take in the second cycle, and the port register. Test=stray measures 6
+cycles there, on either stream, with the own result on either stream, stalled
+or open, and 3 cycles while every earlier result is already in the top when
+the victim is chosen.
 
 The ECO adds 36
 flags to the tracker and ten registers to ``sf_out`` (two counts of four bits,

@@ -1,7 +1,17 @@
 diff -ru a/rtl/sf_bisnp_arb.sv b/rtl/sf_bisnp_arb.sv
 --- a/rtl/sf_bisnp_arb.sv
 +++ b/rtl/sf_bisnp_arb.sv
-@@ -56,17 +56,26 @@
+@@ -40,7 +40,9 @@
+   logic [TAG_W-1:0] stage_tag;
+   logic [SET_W-1:0] stage_set_address;
+   logic [HELD_W-1:0] stage_word;
++  logic [HELD_W-1:0] take_word;
+   logic push;
++  logic bypass;
+   logic pop;
+ 
+   logic out_valid;
+@@ -56,17 +58,26 @@
    logic [2:0] out_low_address;
  
    // A slice offers a BISnp only after its earlier results have entered the
@@ -31,7 +41,7 @@ diff -ru a/rtl/sf_bisnp_arb.sv b/rtl/sf_bisnp_arb.sv
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          waiting[slice] <= 1'b0;
-@@ -78,7 +87,8 @@
+@@ -78,7 +89,8 @@
            in_top[slice][stream] <= in_top[slice][stream] + COUNT_W'(results_entered[stream][slice])
                                                         - COUNT_W'(results_left[stream][slice]);
            if (!waiting[slice]) begin
@@ -41,7 +51,7 @@ diff -ru a/rtl/sf_bisnp_arb.sv b/rtl/sf_bisnp_arb.sv
            end else if (ahead[slice][stream] != '0) begin
              ahead[slice][stream] <= ahead[slice][stream] - COUNT_W'(results_left[stream][slice]);
            end
-@@ -86,8 +96,8 @@
+@@ -86,8 +98,8 @@
        end
      end
  
@@ -52,6 +62,59 @@ diff -ru a/rtl/sf_bisnp_arb.sv b/rtl/sf_bisnp_arb.sv
    end
  
    assign eligible = slice_valid & ~slice_pending;
+@@ -95,7 +107,9 @@
+   assign slice_ready = grant & ~slice_pending & {SLICE_COUNT{can_take}};
+   assign take = slice_ready & slice_valid;
+ 
+-  assign candidates = eligible & ~take;
++  // A BISnp in its first cycle may win the grant, so that it can be taken in
++  // its second cycle. A grant it can't use passes on in the next cycle.
++  assign candidates = (eligible | (slice_valid & ~waiting)) & ~take;
+ 
+   // no BISnp leaves a slice ahead of that slice's earlier results
+   a_order: assert property (@(posedge clk) disable iff (!rst_n) (take & slice_pending) == '0);
+@@ -125,13 +139,16 @@
+     end
+   end
+ 
+-  // staging register, then a[8:6] is rebuilt from the slice and the tag
++  // staging register, then a[8:6] is rebuilt from the slice and the tag. A
++  // BISnp taken while the staging register, the skid entry and the port
++  // register are free or leaving goes straight to the port register.
+   assign push = stage_valid & ~skid_valid;
++  assign bypass = (|take) & ~stage_valid & ~skid_valid & (~out_valid | pop);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       stage_valid <= 1'b0;
+-    end else if (|take) begin
++    end else if ((|take) && !bypass) begin
+       stage_valid <= 1'b1;
+     end else if (push) begin
+       stage_valid <= 1'b0;
+@@ -150,6 +167,9 @@
+   assign stage_tag = stage_data[SBISNP_TAG_LSB +: TAG_W];
+   assign stage_set_address = stage_data[SBISNP_SETADDR_LSB +: SET_W];
+   assign stage_word = {stage_slice, stage_entry, stage_ld, stage_tag, stage_set_address, stage_slice ^ fold3(stage_tag)};
++  assign take_word = {selected_slice, selected[SBISNP_ENTRY_LSB +: ENTRY_W], selected[SBISNP_LD_LSB +: LD_W],
++                      selected[SBISNP_TAG_LSB +: TAG_W], selected[SBISNP_SETADDR_LSB +: SET_W],
++                      selected_slice ^ fold3(selected[SBISNP_TAG_LSB +: TAG_W])};
+ 
+   // port register and skid entry
+   assign pop = out_valid & port_ready;
+@@ -165,9 +185,11 @@
+         out_word <= skid_word;
+         skid_valid <= 1'b0;
+       end else begin
+-        out_valid <= push;
++        out_valid <= push | bypass;
+         if (push) begin
+           out_word <= stage_word;
++        end else if (bypass) begin
++          out_word <= take_word;
+         end
+       end
+     end else if (push) begin
 diff -ru a/rtl/sf_out.sv b/rtl/sf_out.sv
 --- a/rtl/sf_out.sv
 +++ b/rtl/sf_out.sv
