@@ -100,9 +100,10 @@ the top's clock tree are those of release 1.0, so the block LEF and the slice
 LEF are unchanged and integration wiring stands; the netlists, Liberty, SPEF
 and GDS change. ``make handoff-check-eco`` reads the set back as below, against
 the ECO top's routed database (27 view comparisons, 3 access routes with no
-violation and 12 GDS comparisons without a failure, runs r43, r47 and r50).
-The current set is that of run r50, whose manifest names commit 95584e6 and
-run r50. It is not signed off (see the README's Releases).
+violation and 12 GDS comparisons without a failure, runs r43, r47, r50 and
+r55). The current set is that of run r55, whose manifest names commit deb3662
+and run r55, the release run that signed release 1.1 off (see the README's
+Releases).
 
 Readback check
 ~~~~~~~~~~~~~~

@@ -275,3 +275,18 @@ releases from a clean checkout with every own check passing but had its four
 sign-off runs refused for asking for the record and the release bars at
 once, and run r51 wrote the new record of both ECO configurations in whole
 runs on r50's build.
+
+The miss was then removed rather than listed (U6). Commit d8a2746 lets the
+arbiter grant a BISnp in its first cycle and sends a BISnp taken with the
+arbiter's staging register, skid entry and port register free straight to
+the port register; test=stray then measures 6 cycles wherever earlier results
+are still in the slice, and 3 where they are all in the top. The first ECO
+layout of that patch was not equivalent to its synthesis: the netlist
+comparison had paired two arbiter nets that agree on all 4,096 of its random
+patterns and differ only where about a dozen inputs take one set of values,
+and only the equivalence proof and sign-off's power run found it. Commit
+ce1b5a5 gives the top's comparison 32,768 patterns and keeps the slice's
+patch as it was, and both ECO netlists are proved equal (run r54). Run r54
+also wrote the record of the new layouts, and of release 1.0's top under the
+new modes, and run r55 made ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of commit deb3662.

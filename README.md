@@ -16,9 +16,9 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 
 ## Targets
 
-| target | limit | release 1.0 (run r27) | release 1.1 (runs r50 to r52) |
+| target | limit | release 1.0 (runs r27 and r55) | release 1.1 (runs r54 and r55) |
 |---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +32.8 ps, top +37.2 ps |
+| setup at SS (0.63 V, 100 C), every mode | slack >= 0 | slice +101.5 ps, top +72.6 ps | slice +32.8 ps, top +29.4 ps |
 | hold at FF, every mode | slack >= 0 | slice +14.0 ps, top +14.8 ps | slice +14.0 ps, top +14.8 ps |
 | setup and hold across both levels, flat (`make flat-timing`) | slack >= 0 | +72.9 ps at SS, +14.5 ps at FF | +7.9 ps at SS, +15.2 ps at FF |
 | SLVT share | at most 32% of instances | 0% (RVT and LVT only) | 0% (RVT and LVT only) |
@@ -26,9 +26,9 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | VDD 0.20%, VDD_SF 1.55%, VSS 1.04% |
 | static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% |
 | lookup latency, unloaded | at most 12 cycles | 10 cycles | 10 cycles |
-| evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 85 |
-| BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | missed: 8 cycles with earlier results still in the slice when the victim is chosen, 5 with all of them in the top (`test=stray`) |
-| power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,624 cycles (bound 76,545) |
+| evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 84 |
+| BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | 6 cycles with earlier results still in the slice when the victim is chosen, 3 with all of them in the top (`test=stray`) |
+| power-off time, full filter, slow host (H = 400) | the Specification's bound | 48,867 cycles (bound 92,929, run r32) | 48,399 cycles (bound 76,545) |
 | slice outputs through clamps (`make check-clamps`) | every output | 840 of 840 | 840 of 840 |
 | four-state run of the final netlists through drain, power-off, traffic, power-up and clear | no top output unknown | 0 unknown, 84 results right (r29) | 0 unknown, 84 results right |
 | scan shift through every chain of the final netlists | every chain | 36 chains, 54,788 flops, 0 mismatches | 36 chains, 55,444 flops, 0 mismatches |
@@ -36,7 +36,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | die | at most 210,000 um2 | 500.418 x 419.31 um, 209,830 um2 | same die and slice places |
 | SRAM power, accessed every cycle | 2.0 mW a macro (estimate) | 2.72 mW a macro | 2.72 mW a macro |
 | slice size | about 25,000 instances (estimate) | 28,863 cells at synthesis | 30,400 cells at synthesis, 2,268 cells added and 586 removed by the ECO |
-| top size | about 15,000 instances (estimate) | 16,510 cells at synthesis | 16,658 cells at synthesis, 517 cells added and 478 removed by the ECO |
+| top size | about 15,000 instances (estimate) | 16,510 cells at synthesis | 16,484 cells at synthesis, 1,050 cells added and 572 removed by the ECO |
 
 Figures come from the runs named, listed in `runs/runs.csv` with the commit
 that each run built; `runs/history.rst` tells how both releases got there.
@@ -46,38 +46,31 @@ that each run built; `runs/history.rst` tells how both releases got there.
 **Release 1.0: signed off.** Commit 2113ed2. From a clean checkout,
 `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at `sf_slice` (29
 checks) and `sf_top` (30 checks, with the levels check), and every own check
-passed (runs r27 and r29). Runs r31 (commit a1c5948), r36 (commit 7f411ce,
-all 53 steps), r45 (commit cf3340c) and r47 (commit 4c249c9, as the first
-half of release 1.1's run) repeated it from clean checkouts with
-byte-identical layouts.
-Its RTL and layout scripts are frozen: `make signoff` still rebuilds it with
-the DEF checksums of runs r22 and r23. Its top's func and bist modes now leave
-the clamp enables and the slice clock-gate enables free, as they switch in
-every power sequence. On the same layout, sign-off's timing group under those
-modes passed with the slacks of run r27 (run r52), and flat timing too (run
-r50). No whole sign-off run of release 1.0 was made under them.
+passed (runs r27 and r29). Runs r31, r36, r45 and r47 repeated it from clean
+checkouts with byte-identical layouts. Its RTL and layout scripts are frozen:
+`make signoff` still rebuilds it with the DEF checksums of runs r22 and r23.
+Its top's func and bist modes now leave the clamp enables and the slice
+clock-gate enables free, as they switch in every power sequence. Under those
+modes, run r55 (a clean checkout of commit deb3662) gave SIGNOFF PASS under
+`--release` at `sf_slice` (29 checks) and `sf_top` (30 checks) on the same
+layouts, with the slacks of run r27 and 16 more timed endpoints.
 
-**Release 1.1: not signed off.** It holds a BISnp at the arbiter for the
-earlier results of its slice alone (Specification, BISnp wait in release
-1.1), as a functional ECO on release 1.0's routed databases: the patches in
-`eco/`, then `make eco`. Commit 95584e6 mends the count that a new tracker
-entry takes (design review U5) and measures the BISnp wait where it is
-longest. The goal of at most 6 cycles is missed at 8, a row in
-`signoff/pending`, so sign-off at `sf_slice_eco` and `sf_top_eco` can be
-OPEN at best, and `--release` fails on that item. From a clean checkout of
-95584e6, `make signoff` (run r50) rebuilt both releases and passed 88 of 94
-steps: every own check of release 1.1 on its new netlists and patched RTL
-passed, with each bad input failing as it must. The six failed steps are the
-four sign-off runs, which the sign-off command refused because
-`SIGNOFF_ARGS="--release --record"` asks for the record and the release bars
-in one run, and the two march IR sums, which need those runs. On run r50's
-build, whole runs with `--record` gave SIGNOFF OPEN at `sf_slice_eco` (28
-checks passed, open: goals) and SIGNOFF OPEN at `sf_top_eco` (28 passed,
-open: the goals and the levels check, which reads the slice's OPEN), run
-r51. Its hand-off set
-(`make handoff-eco`) names commit 95584e6 and run r50. The release 1.1 of
-commit 4c249c9 (run r47) was signed off, but its tracker counts the
-allocating lookup's own result as earlier.
+**Release 1.1: signed off.** Commit deb3662, run r55. It holds a BISnp at
+the arbiter for the earlier results of its slice alone (Specification, BISnp
+wait in release 1.1), as a functional ECO on release 1.0's routed databases:
+the patches in `eco/`, then `make eco`. A new tracker entry counts only the
+results already queued (design review U5), and the arbiter may grant a BISnp
+in its first cycle and sends it straight to the port register when nothing
+waits there (U6), so that the BISnp wait goal of at most 6 cycles is met
+where it is longest. From a clean checkout of deb3662, `make signoff
+SIGNOFF_ARGS=--release HANDOFF_RUN=r55 ECO_HANDOFF_RUN=r55` (run r55) gave
+SIGNOFF PASS at `sf_slice_eco` (30 checks) and `sf_top_eco` (31 checks, with
+the levels check), with every own check of release 1.1 on its final netlists
+and patched RTL passing and each bad input failing as it must. Its hand-off
+set (`make handoff-eco`) names commit deb3662 and run r55. Earlier release
+1.1 layouts (commits 4c249c9 and 95584e6) are superseded: the first counted
+the allocating lookup's own result as earlier, the second missed the wait
+goal at 8 cycles.
 
 ## Closed
 
@@ -96,7 +89,9 @@ allocating lookup's own result as earlier.
   r42; the ECO stage and both ECO configurations, with ports, pins, outline
   and the top's clock tree unchanged, run r43; with the mended entry count,
   the ECO rebuilt from a clean checkout with every own check on its final
-  netlists and its hand-off set read back, run r50.
+  netlists and its hand-off set read back, run r50; with the BISnp wait goal
+  met, SIGNOFF PASS under `--release` at both ECO configurations and both
+  release 1.0 levels from a clean checkout, run r55.
 - The proofs of the mutants that the bench can't see run on both releases'
   RTL (`make mutant-proofs`, `make mutant-proofs-eco`), and the slice's ECO
   survivor 111 of run r43 has a bench case that fails on it.
@@ -114,29 +109,28 @@ allocating lookup's own result as earlier.
   checked by `make check-clamps`, because the router's reader serves neither.
 - DRC beyond sign-off's own draws covers 122 of 228 slice windows and 1,203
   of 2,142 top windows of release 1.0 (runs r25 and r40). Release 1.1's
-  current layouts have sign-off's own draws alone (run r51); the further
-  draws of runs r46 and r49 were on its layouts of commit 4c249c9.
-- Release 1.1 of commit 95584e6 has no `--release` sign-off run. The record
-  of both ECO configurations was written by run r51, and the march IR sums of
-  both releases were not formed in run r50 (run r51 formed release 1.1's).
-  Release 1.0 has had no whole sign-off run since its top's modes changed.
+  current layouts have sign-off's own draws alone (429 of 2,142 top windows,
+  run r55); the further draws of runs r46 and r49 were on its layouts of
+  commit 4c249c9.
+- The ECO's netlist comparison pairs nets by random simulation. On 4,096
+  patterns it once paired two nets of the top that differ only in a rare
+  input combination; the top now compares on 32,768, and only the
+  equivalence proofs of both ECO netlists (run r55) stand behind the patch.
 - Surviving mutants rest on proofs, some under argued conditions, and the
   mutants check draws differently from run to run, so a draw may leave a
   mutant that no earlier draw made.
 - With both result streams busy every cycle the latency is 11 to 16 cycles,
   mostly 13 (10 unloaded, against 12).
-- Release 1.1 misses its BISnp wait goal: a BISnp leaves up to 8 cycles
-  after its last earlier result is accepted, against at most 6, when earlier
-  results are still in the slice's queue as the victim is chosen
-  (Specification, BISnp wait in release 1.1). The row in `signoff/pending`
-  makes both ECO configurations' goals check open, so under `--release` they
-  fail on that item alone.
-- Release 1.1: setup slack falls to +32.8 ps at the slice and +37.2 ps at
-  the top, the slice's wire length grows by 26%, two slice scan chains
+- The BISnp wait of 6 cycles is measured by test=stray on slices 0 and 5
+  only, in the cases that the Specification names (BISnp wait in release
+  1.1); it meets the goal with no cycle to spare.
+- Release 1.1: setup slack falls to +32.8 ps at the slice and +29.4 ps at
+  the top, +17.7 ps across the slice edge in flat timing, the top's wire
+  length grows by 6% and the slice's by 26%, two slice scan chains
   invert, one full slice sweeping alone without lookups takes 8,255 cycles
   where release 1.0 took 6,196, the message model runs with four requests,
   and the bench leaves the sweeper's BISnps unchecked against earlier
-  results (runs r42, r50 and r51).
+  results (runs r42, r50, r54 and r55).
 
 ## Using it
 
