@@ -52,3 +52,6 @@ r50,2026-12-22,95584e6,both,release 1.1 release run,,,53.2,,,,,0,"make signoff S
 r51,2026-12-22,95584e6,both,ECO sign-off record,,,,32.8,0,14.0,,0,"signoff run --record whole on r50's build: SIGNOFF OPEN at sf_slice_eco (28 passed; open goals) and sf_top_eco (28 passed; open levels and goals; setup +37.2 ps hold +14.8 ps); figures written to runs/signoff.csv; ECO march VDD_SF 0.511% + 1.828% = 2.338%"
 r52,2026-12-22,95584e6,both,timing under new modes,,,,,,,,,"signoff --only timing on layouts byte-identical to r50: sf_top +72.6 ps setup +14.8 ps hold with 38594 timed endpoints and 16 exceptions; sf_slice_eco +32.8/+14.0 ps; sf_top_eco +37.2/+14.8 ps; 8 of 8 timing checks passed in each"
 r53,2026-12-23,caa4a03,both,CI,,,,,,,,,"bash .ci/run on a fresh clone with only PATH in the environment and an empty HOME: 11 of 11 steps in about 27 min"
+r54,2026-12-23,d8a2746,both,ECO with the wait goal met,,,,29.4,0,14.8,,0,"working tree: test=stray BISnp wait 6 cycles (was 8); first top ECO NOT-EQUIVALENT at four out_word bits (a false net pairing in the netlist comparison on 4096 patterns); the top compared on 32768 patterns: both ECO netlists EQUIVALENT, slice DEF unchanged, top DEF e81025a5; --record runs: sf_top timing (16 exceptions), sf_slice_eco bench, sf_top_eco bench/timing/placement/routing/size/power (13 passed)"
+r55,2026-12-23,deb3662,both,release 1.1 release run,,,53.2,29.4,0,14.8,,0,"make signoff SIGNOFF_ARGS=--release HANDOFF_RUN=r55 ECO_HANDOFF_RUN=r55 from a clean checkout: 94 of 94 steps in 212 min; SIGNOFF PASS at sf_slice (29), sf_top (30), sf_slice_eco (30) and sf_top_eco (31); bisnp_wait_cycles 6; flat +7.9 ps setup (+17.7 across) +15.2 ps hold; ECO march VDD_SF 2.338%"
+r56,2026-12-23,deb3662,both,CI,,,,,,,,,"bash .ci/run on a fresh clone with only PATH in the environment and an empty HOME: 11 of 11 steps in about 28 min"
