@@ -24,7 +24,7 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | SLVT share | at most 32% of instances | 0% (RVT and LVT only) | 0% (RVT and LVT only) |
 | static IR drop in the storm, slice | 0.6% (its share of 3% at 1.25 x storm power) | VDD 0.34%, VSS 0.36% | VDD 0.34%, VSS 0.36% |
 | static IR drop in the storm, top | 1.8% on each net | VDD 0.20%, VDD_SF 1.53%, VSS 1.02% | VDD 0.20%, VDD_SF 1.55%, VSS 1.04% |
-| static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% |
+| static IR drop in the BIST march and its clear, both levels (`make march-ir`) | 3% on each rail | VDD_SF 0.51% + 1.81% = 2.32% | VDD_SF 0.51% + 1.83% = 2.34% (run r55) |
 | lookup latency, unloaded | at most 12 cycles | 10 cycles | 10 cycles |
 | evictions per slice per 1,000 cycles, measured with each stream taking the slices in turn; with random slices a full request queue stalls its stream, and a slice makes about 72 to 78 | at least 80 | 85 | 84 |
 | BISnp wait after its last earlier result is accepted (release 1.1 goal) | at most 6 cycles | not bounded (held behind later results too) | 6 cycles with earlier results still in the slice when the victim is chosen, 3 with all of them in the top (`test=stray`) |
@@ -39,7 +39,8 @@ The Specification (`doc/plan.rst`) holds the slice's picture.
 | top size | about 15,000 instances (estimate) | 16,510 cells at synthesis | 16,484 cells at synthesis, 1,050 cells added and 572 removed by the ECO |
 
 Figures come from the runs named, listed in `runs/runs.csv` with the commit
-that each run built; `runs/history.rst` tells how both releases got there.
+that each run built (run r55 built commit deb3662); `runs/history.rst` tells
+how both releases got there.
 
 ## Releases
 
