@@ -225,9 +225,6 @@ the sign-off command:
   would see that, is not run on mutants. The message of commit 4457e4b says that its bench test
   catches slice survivor 94; it catches a sweeper without any reset, a
   stronger edit.
-- With both result streams busy every cycle, port-to-port latency is 11 to
-  16 cycles, mostly 13; the 12-cycle limit is for an unloaded filter, where it
-  is 10.
 - The power-off bound's longest set visits (11 cycles for an empty set, 12
   beyond its entries for an occupied one) and its waits behind earlier
   results (90 cycles in the slice, 11 at the BISnp arbiter) are derived from

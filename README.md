@@ -120,7 +120,7 @@ goal at 8 cycles.
 - Surviving mutants rest on proofs, some under argued conditions, and the
   mutants check draws differently from run to run, so a draw may leave a
   mutant that no earlier draw made.
-- With both result streams busy every cycle the latency is 11 to 16 cycles,
+- With both result streams busy every cycle the latency is 10 to 16 cycles,
   mostly 13 (10 unloaded, against 12).
 - The BISnp wait of 6 cycles is measured by test=stray on slices 0 and 5
   only, in the cases that the Specification names (BISnp wait in release
